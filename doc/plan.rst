@@ -1,0 +1,553 @@
+Tangerine-PDAF plan
+===================
+
+Tangerine-PDAF measures phase-detect autofocus shifts for a sensor whose
+microlenses each cover 2x2 photodiodes. It is one flat ASAP7 block clocked at
+1.06 GHz (943 ps). Lens data enters at the west edge and is written into a
+ring of 20 line SRAMs. Sixteen lines are read back together for each 16x8-lens
+block, correlated and reduced to a gradient tensor, and a sequenced solve turns
+each block into one 64-bit record that leaves at the east edge. The ports and
+registers are given in doc/interface.rst. This page is the specification of
+everything behind them.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Unit
+     - Modules
+     - Job
+   * - input
+     - ``pdaf_in``
+     - Port flops, ``s_axis_tready``, line and frame tracking, packing,
+       slot claims, frame descriptors
+   * - line buffer
+     - ``pdaf_linebuf``, ``pdaf_sram_slice`` x20, ``pdaf_sram``
+     - Write staging, per-macro address and enables, read capture and lens
+       select at each macro
+   * - rotation
+     - ``pdaf_rotate``
+     - Slot-to-row selection, 512 bits out
+   * - sequencer
+     - ``pdaf_seq``
+     - Block row and column order, read addresses, row release, frame
+       hand-over, credits
+   * - correlator
+     - ``pdaf_corr``, ``pdaf_sad_lane``, ``pdaf_minsearch``
+     - Column window, 2 H_RANGE + 1 horizontal and 9 vertical lanes,
+       minimum search
+   * - tensor
+     - ``pdaf_tensor``
+     - Gradients and the sums Jxx, Jxy, Jyy
+   * - solve
+     - ``pdaf_solve``, ``pdaf_mul``, ``pdaf_div``
+     - Fixed 64-cycle sequence on one multiplier and one divider
+   * - formatter
+     - ``pdaf_fmt``
+     - Record packing, two-entry queue, ``m_axis_``
+   * - registers
+     - ``pdaf_regs``, ``pdaf_reg_port``
+     - Register file on ``clk``, port and handshake on ``ctl_clk``
+   * - wrappers
+     - ``pdaf_sync``, ``pdaf_rst_sync``, ``pdaf_clkgate``
+     - Synchronizers, reset synchronizers, clock gates
+
+The top module ``pdaf`` has one parameter, ``H_RANGE``, the horizontal search
+range in lenses (6 to 12). Its connections between units are the unit
+boundaries below.
+
+Geometry
+--------
+
+A frame is a sequence of lines of lenses. Line y, lens x has four 8-bit
+photodiode values TL, TR, BL and BR. The engine forms
+
+- L = TL + BL and R = TR + BR (9 bits)
+- T = TL + TR and B = BL + BR (9 bits)
+- I = TL + TR + BL + BR (10 bits)
+
+Block (bx, by), with 0 <= bx < BX and 0 <= by < BY, covers lenses X0 + 16 bx
+to X0 + 16 bx + 15 of lines Y0 + 8 by to Y0 + 8 by + 7. Its correlation reads
+lenses up to H_RANGE columns to either side and lines up to four above and
+below, which the geometry rules of the register file keep inside the line.
+
+Arithmetic
+----------
+
+Every step below is exact integer arithmetic. The reference model in model/
+follows it line for line, and the RTL must give the same bits.
+
+SAD lanes
+~~~~~~~~~
+
+For each block, with x and y over its 16 columns and 8 lines:
+
+- SH[d] = sum of abs(L(x, y) - R(x + d, y)) for d = -H_RANGE to H_RANGE
+- SV[d] = sum of abs(T(x, y) - B(x, y + d)) for d = -4 to 4
+
+Each sum has 128 terms of at most 510, so it fits in 16 bits.
+
+Minimum search
+~~~~~~~~~~~~~~
+
+mx is the d with the smallest SH[d]. Among equal sums the lowest d (the most
+negative shift) wins. my is found from SV the same way. The search also gives
+the sums on either side of each minimum, S[m - 1] and S[m + 1]. At a range
+end (mx = -H_RANGE or +H_RANGE, my = -4 or +4) the missing side is not used,
+and END_X or END_Y is set.
+
+Sub-lens fit
+~~~~~~~~~~~~
+
+For each axis with its minimum m inside the range, a parabola through
+S[m - 1], S[m] and S[m + 1] gives the fraction f in 1/256 lens:
+
+- a = S[m - 1] - S[m] and b = S[m + 1] - S[m]
+- f = sign(a - b) * floor(abs(a - b) * 128 / (a + b))
+
+By the tie rule a >= 1 and b >= 0, so a + b >= 1 and 0 <= abs(f) <= 128.
+At a range end f = 0. The measured shifts in 1/256 lens are dx = 256 mx + fx
+and dy = 256 my + fy.
+
+Tensor
+~~~~~~
+
+For each of the 128 lenses of the block
+
+- Ix = I(x + 1, y) - I(x - 1, y) and Iy = I(x, y + 1) - I(x, y - 1)
+- Jxx = sum of Ix Ix, Jxy = sum of Ix Iy, Jyy = sum of Iy Iy
+
+Jxx and Jyy fit in 27 bits, Jxy in 28 bits signed. The solve scales them to
+16 bits:
+
+- a = Jxx >> 11 and c = Jyy >> 11
+- bxy = sign(Jxy) * (abs(Jxy) >> 11), which rounds toward zero
+
+Edge test
+~~~~~~~~~
+
+The eigenvalue ratio test needs no square root. With the committed K and P:
+
+- tr = a + c
+- det = max(0, a c - bxy bxy)
+- edge = tr tr > K det
+- REJECT_X = edge and (a << P) < c
+- REJECT_Y = edge and (c << P) < a
+
+An axis is removed only when the ratio test fires and its own diagonal term
+is below the other's by a factor of 2^P. A diagonal edge, whose two diagonal
+terms are close, keeps both axes. The two flags are never both set.
+
+Solve
+~~~~~
+
+The shift u solves (J + MU I) u = J d on the scaled tensor, with a removed
+axis taken out of d and J. Division q = n / m truncates toward zero.
+
+- REJECT_X: ux = 0 and uy = c dy / (c + MU)
+- REJECT_Y: uy = 0 and ux = a dx / (a + MU)
+- otherwise, with r1 = a dx + bxy dy, r2 = bxy dx + c dy and
+  D = (a + MU)(c + MU) - bxy bxy:
+
+  - ux = ((c + MU) r1 - bxy r2) / D
+  - uy = ((a + MU) r2 - bxy r1) / D
+
+A divisor of zero or less gives 0 and sets SATURATED. A quotient outside
+-32,767 to 32,767 is clamped there and sets SATURATED. SHIFT_X = ux and
+SHIFT_Y = uy.
+
+Confidence
+~~~~~~~~~~
+
+CONFIDENCE = min(1023, a + c), the block's gradient energy in units of 2,048.
+A block without texture has a small confidence, and MU then pulls its shift
+toward zero.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Value
+     - Range
+   * - dx, dy
+     - abs at most 256 x 12 + 128 = 3,200 (13 bits signed)
+   * - a, c
+     - 0 to 65,025 (16 bits)
+   * - bxy
+     - abs at most 65,025 (17 bits signed)
+   * - r1, r2
+     - abs below 2^29 (30 bits signed)
+   * - D
+     - below 2^35
+   * - numerators of ux and uy
+     - abs below 2^47 (48 bits signed)
+   * - K det
+     - below 2^40
+
+Records
+-------
+
+The formatter packs SHIFT_X, SHIFT_Y, CONFIDENCE, the flags and the block's
+column and row as doc/interface.rst gives. The last block of a complete frame
+(bx = BX - 1, by = BY - 1) carries ``m_axis_tlast``. A void record has only
+VOID set and carries ``m_axis_tlast``. When INVALID is set, bits [46:0] are
+undefined and the reference model does not predict them.
+
+The ring
+--------
+
+Slot k of the ring is macro k (``u_linebuf``'s slice k). A frame stores lines
+Y0 - 4 to Y0 + 8 BY + 3 as stored rows 0 to 8 BY + 7. Block row j reads stored
+rows 8 j to 8 j + 15.
+
+The input claims slots in ring order with a write pointer ``wp`` and frees
+them with a release pointer ``rp``. Both count modulo 40 (two laps of the
+ring), so that their difference tells full from empty. Slot ``wp mod 20`` may
+be claimed while ``(wp - rp) mod 40 < 20``. A line is claimed at its first
+stored beat. When a frame ends, for any reason, ``wp`` is rounded up to the
+next multiple of 4. Every frame's first stored row therefore lands in a slot
+that is a multiple of 4 (the frame's base).
+
+Block row j's first slot is (base + 8 j) mod 20, one of five values, and
+logical row r (0 to 15) of the block row comes from slot (base + 8 j + r)
+mod 20. Slot r mod 4 + 4 g, for g = 0 to 4, holds the residue class of r,
+so the rotation is a 5-to-1 choice per logical row, fixed for the block row:
+``rot_sel`` = ((base + 8 j) mod 20) / 4, and logical row 4 q + c reads slot
+c + 4 ((rot_sel + q) mod 5).
+
+The sequencer releases slots through ``rp``:
+
+- 8 slots after the last read of block row j, when j < BY - 1
+- 16 slots after the last read of block row BY - 1 of a complete frame
+- for a frame that was cut, what remains of its claimed rows rounded up to
+  a multiple of 4, once its last block row with all 16 rows stored is done
+  (at once if it has none)
+
+A slot is therefore written only after the block row that last reads its
+old row has read it. Writes and reads never meet on one macro, because the
+sequencer reads only complete rows that the writer has left.
+
+Frames
+~~~~~~
+
+At a frame's first beat the input takes a copy of the committed settings and
+pushes a frame descriptor (base, X0, BX, BY, K, P, MU) into a two-entry queue.
+The descriptor also counts the frame's complete rows (written into their
+macros) and claimed rows, and is marked closed when the frame ends. A frame
+ends when its last stored row completes, at the next frame start, or when
+ENABLE is cleared. The sequencer works on the queue's head:
+
+- block row j starts when rows_done >= 8 j + 16
+- if the frame is closed and rows_done < 8 j + 16, the frame is cut: its
+  other block rows are dropped, its slots released, and a void token is
+  issued if any block of the frame was issued
+- after the last block row, or the cut, the descriptor is popped
+
+A frame start waits while the queue is full. That happens only after a frame
+was cut before any of its block rows ran, while an older frame is still being
+processed.
+
+Short lines
+~~~~~~~~~~~
+
+The input keeps one short bit per slot. It is set when the line stored there
+ends with fewer than W lenses (at ``s_axis_tlast``, a frame start or a
+disable) and cleared when a full line is stored there. At the start of a
+block row the sequencer ORs the short bits of its 16 slots into the INVALID
+flag of all its blocks.
+
+Packing
+~~~~~~~
+
+An SRAM word holds four neighbouring lenses of one line: lens 4 a + i is in
+bits [32 i + 31:32 i] of word a. The packer restarts at every line and writes
+a word every fourth lens. At ``s_axis_tlast`` a partial word is written with
+zeros in its empty lenses. Lenses past 1,024 are dropped.
+
+Read schedule
+-------------
+
+The sequencer streams the lens columns of a block row through the correlator,
+one column of 16 lenses per cycle. Block column bx's burst brings columns
+X0 + 16 bx + H_RANGE to X0 + 16 bx + 15 + H_RANGE. The first burst of a block
+row also brings the 2 H_RANGE columns before those (from X0 - H_RANGE), to
+fill the window. Column c is lens c mod 4 of word c / 4. The sequencer reads
+all 16 macros of the block row at the word address when c mod 4 = 0, or at
+the first column of the block row. Each slice holds its word until its next
+read, so a burst may start inside a word that the previous burst read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step (for a column issued by the sequencer in cycle t)
+   * - t
+     - The sequencer's registered outputs: ``rd_valid``, ``rd_addr``,
+       ``rd_mask``, ``col_lane``, ``rot_sel``
+   * - t + 1
+     - Each slice's address and enable flops drive its macro
+   * - t + 2
+     - Macro output (218 ps after the edge that ends t + 1)
+   * - t + 3
+     - Slice word register, lens select by ``col_lane``, rotation mux
+   * - t + 4
+     - Rotation output register ``col_lens`` (logical row r in bits
+       [32 r + 31:32 r]), with the sequencer's column flags delayed to
+       match
+
+A burst's last column is issued at least 64 cycles after the previous
+burst's, so results reach the solve at most once every 64 cycles. Bursts of
+one block row follow each other at exactly 64 cycles while the output is not
+stalled.
+
+Correlator
+~~~~~~~~~~
+
+The correlator keeps a window of the last 2 H_RANGE + 1 columns. When column
+c arrives, its centre column is x = c - H_RANGE, and every lane adds its
+eight terms at x (block lines 0 to 7, logical rows 4 to 11). Columns flagged
+``col_acc`` (x inside a block) accumulate. ``blk_first`` marks the first
+column of a block, whose sums replace the accumulators, and ``blk_last`` its
+last, which starts the minimum search. The tensor uses I at the centre
+column and its two neighbours, logical rows 3 to 12.
+
+The minimum search is a four-way tournament over three cycles. The
+correlator's result (``res_valid``) comes 6 cycles after the ``blk_last``
+column is at its input. A void token (``blk_last`` with ``meta_void`` and no
+``col_valid``) passes through the same pipeline.
+
+Solve schedule
+~~~~~~~~~~~~~~
+
+The solve starts on ``res_valid`` and gives ``sol_valid`` exactly 64 cycles
+later. It shares one two-stage pipelined multiplier (18 x 34 bits signed)
+and one radix-2 divider that gives one quotient bit a cycle. The schedule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycles
+     - Work
+   * - 0 to 9
+     - fx divide (8 quotient bits). Multiplier: tr tr, a c, bxy bxy
+   * - 10 to 19
+     - fy divide. Multiplier: K det, (a + MU)(c + MU), a dx, bxy dx
+   * - 20 to 27
+     - Multiplier: bxy dy, c dy, then r1 and r2; then (c + MU) r1, bxy r2,
+       (a + MU) r2, bxy r1
+   * - 28 to 61
+     - ux and uy divides (16 quotient bits each, with overflow)
+   * - 62 to 63
+     - Clamp, flags, result register
+
+That is 14 multiplies and four divides, with two cycles spare.
+
+Flow control
+~~~~~~~~~~~~
+
+The formatter has a two-entry queue ahead of its output register. The
+sequencer holds three credits. Issuing a block or a void token takes one, and
+each record that leaves through ``m_axis`` returns one. At most three blocks
+are then between the sequencer and the east port, which the queue and the
+output register can always hold, so the correlator and the solve never stall.
+When ``m_axis_tready`` stays low the sequencer stops, no slot is released, and
+the ring then stops the input.
+
+Latency and throughput
+----------------------
+
+A block's record must reach the east port within 80 cycles of its last lens
+leaving the line SRAMs. Counting from the clock edge at which the macros
+read the block's last word (edge 0), with k the lens position of the block's
+last column in that word (k = 3 when H_RANGE is a multiple of 4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - 0
+     - Macro read of the last word
+   * - 1
+     - Slice captures it
+   * - k + 2
+     - The block's last column enters the rotation register
+   * - k + 8
+     - ``res_valid`` rises and the solve starts
+   * - k + 72
+     - ``sol_valid`` rises
+   * - k + 73
+     - The record enters the formatter's queue
+   * - k + 74
+     - ``m_axis_tvalid`` rises with the record
+
+The testbench measures ``record_latency_cycles`` as the number of cycles from
+edge 0 to the first edge at which it samples ``m_axis_tvalid`` = 1 with the
+record, k + 75, that is 78 at H_RANGE = 8, against the limit of 80. A new
+pipeline stage on this path must be paid for elsewhere.
+
+A block row needs 8 new lines, that is 8 W input cycles, and its bursts take
+2 H_RANGE + 16 + 64 (BX - 1) cycles plus about 8 for the first read and the
+release. At W = 1,024 with the widest window (X0 = H_RANGE rounded up to a
+multiple of 4, BX = 63) the writer claims row 8 j + 20 about 4 W = 4,096
+cycles after block row j could start, while block row j releases its slots
+after about 4,000 cycles. The margin is about 90 cycles at H_RANGE = 8.
+
+Input port
+----------
+
+``s_axis_tready`` is a flop. Its next state depends only on the input's own
+registered state, not on ``s_axis_tvalid``, so the port path inside the block
+is one flop to the pin. A two-entry skid buffer behind the port flops takes
+the beat that is in flight when ``s_axis_tready`` falls. The rest of the
+input (packer, slot claims) runs one stage behind and can stall the skid
+buffer.
+
+Registers and crossing
+----------------------
+
+``pdaf_reg_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` on ``ctl_clk`` and drives ``xreq`` to the core. ``pdaf_regs``
+synchronizes ``xreq`` with two flops, performs the access once per request,
+puts read data into ``xrdata`` and raises ``xack``. ``pdaf_reg_port``
+synchronizes ``xack`` with two flops, captures ``xrdata`` into ``reg_rdata``
+and raises ``reg_ack``. ``xaddr``, ``xwrite``, ``xwdata`` and ``xrdata`` are
+held stable by the protocol while they are sampled, so they cross as
+qualified data under a maximum delay of one core period. The ``ctl_clk``
+side takes a new request only when the synchronized ``xack`` is low.
+
+Resets
+------
+
+Each reset pin feeds a reset synchronizer in its own domain: two flops, then
+one distribution stage, giving an active-high reset that every flop of the
+domain takes synchronously. Every flop has a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset. Every clock gate's
+enable is ORed with its domain's reset at the gate, so gated flops are reset
+too.
+
+The core reset reaches the logic at the third edge after ``rst_n`` falls.
+The longest chain that it must clear is the reset distribution stage, the
+clock gates (one cycle) and the pipelines, which all clear in one cycle under
+reset, so 4 cycles would do. The specified minimum of 16 ``clk`` cycles
+(15 ns) leaves margin for the distribution tree that the layout builds. The
+control reset clears the port flops and the ``xack`` synchronizer in the
+same way. Its handshake partner needs nothing from it: after the reset the
+port waits for the synchronized ``xack`` to fall before it takes a request.
+Its minimum is 4 ``ctl_clk`` cycles (20 ns).
+
+What a reset of one domain alone does is given in doc/interface.rst.
+
+Clock gates
+-----------
+
+``pdaf_clkgate`` wraps the kit's ICG cell, whose test enable is ``scan_en``.
+Gates switch the correlator and tensor between bursts, each slice between its
+loads, the solve between blocks and the input packer while no data arrives.
+The macro clock pins are never gated.
+
+Scan
+----
+
+Full scan uses sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``,
+``scan_en``). Chains 0 to 14 hold the core-clock flops, balanced in length,
+and chain 15 the control-clock flops. The flops are swapped to scan flops
+after the floorplan and stitched by location after the first global
+placement. No chain ends on a synchronizer's first stage. In the RTL
+``scan_out`` is tied to 0.
+
+Floorplan
+---------
+
+The core area is the macro area plus the synthesized cell area after the
+scan swap, divided by the starting utilization of 53%. The planned figures
+are (28,090 + 7,800) / 0.53 = 67,700 um2, about 330 x 206 um at 1.6:1 with
+the wide side north and south. The outline is fixed at RTL freeze from the
+synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - south band, 84 um
+     - Ten macros flush with the core edge (residue classes 2 and 3)
+   * - north band, 84 um
+     - Ten macros flush with the core edge (residue classes 0 and 1)
+   * - centre band
+     - Rotation, correlator, write staging, sequencer
+   * - west region
+     - Input flops and ``s_axis_tready`` at the edge, packer, slot claims
+   * - east region
+     - Tensor beside the correlator's east end, solve, formatter and output
+       flops at the edge, register file under its pins
+
+In each band the macros stand in five mirrored pairs (MY then R0) with their
+pins facing a shared channel of about 16 um, and the pairs abut back to back.
+Each channel holds the two slices, the macros' hold buffers and the
+write-data fan-out. Each residue class's five macros sit together, so each
+class's rotation mux sits in the centre band beside its macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - west, middle
+     - ``s_axis_*``
+   * - east, middle
+     - ``m_axis_*``
+   * - north, over the east region
+     - ``reg_*``, ``ctl_clk``, ``ctl_rst_n``
+   * - north, over the west region
+     - ``scan_*``
+   * - north, over the middle channel
+     - ``clk``, ``rst_n``
+
+Signal routing uses M1 to M7, and M8 and M9 carry only power. Macros are
+placed R0 or MY, never R90.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails and one mesh of M5, M6, M7, M8 and M9 straps
+over the whole core, macro bands included. Over each macro the M5 straps land
+on its M4 rails and every M5 and M6 crossing has vias, because a macro fed
+only through 84 um of M5 from the centre band would drop about 380 mV. M7
+straps are about 11 um apart, and M8 and M9 straps are wide, with the block's
+supply pins on M9. The SoC joins the M9 straps, so the block's static drop of
+3% per rail is its own share. The SRAMs are counted at 5 mW each, an
+estimate, so 100 mW of about 150 mW at the typical corner.
+
+Clocking
+~~~~~~~~
+
+The macros' clock pins hang on their own branch, launched about 40 ps ahead
+of the register sinks, to cover the 50 ps macro hold and to give the read
+path the same time. Timing that rests on the macro's typical-only view is an
+estimate and carries a 10% derate.
+
+ECO
+---
+
+The revised sensor swaps the bottom photodiode pair (bits [23:16] and
+[31:24] of each lens) on odd frame lines. The fix is a 2-to-1 swap on the
+write data beside the staging register, selected by the frame line's parity.
+The first stored row is frame line Y0 - 4 and lands on a slot that is a
+multiple of 4, so the parity is the write slot's bit 0 XOR Y0's bit 0. Y0
+changes at the next frame's first beat, which can come before the previous
+frame's last word has reached the staging register, so the ECO forms the
+parity where the word is packed and carries it through the same registers as
+the word and its slot. The ECO is a script on the signed-off database with its
+RTL change as a patch in eco/. It is not built yet.
