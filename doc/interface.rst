@@ -147,8 +147,9 @@ Irregular input is handled as follows.
    * - Lines past the window's last stored line
      - Accepted and dropped.
    * - A frame start in mid-line
-     - Ends that line as a short line, then starts the new frame with this
-       beat as lens 0 of line 0.
+     - Ends that line (STATUS.SHORT_LINE if it had fewer than W lenses)
+       and starts the new frame with this beat as lens 0 of line 0. The
+       cut line never counts as a stored line, so no block reads it.
    * - A frame start before line y0 + 8 BY + 3 has ended
      - STATUS.EARLY_FRAME is set. Block rows of the old frame whose 16
        lines were all stored still send their records. The rest are

@@ -249,6 +249,11 @@ ENABLE is cleared. The sequencer works on the queue's head:
   issued if any block of the frame was issued
 - after the last block row, or the cut, the descriptor is popped
 
+A stored line counts toward rows_done once it has ended with
+``s_axis_tlast`` and its last word is in its macro. A line cut by a frame
+start or by clearing ENABLE keeps its claimed slot but never completes its
+row, so no block row uses it.
+
 A frame start waits while the queue is full. That happens only after a frame
 was cut before any of its block rows ran, while an older frame is still being
 processed.
