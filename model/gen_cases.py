@@ -303,7 +303,11 @@ def case_registers(h_range):
     image, _, _ = textured_frame(random, set_a, h_range)
     stream.frame(lens_words(image)[:2], first=False)
     image, _, _ = textured_frame(random, set_a, h_range)
-    stream.frame(lens_words(image))
+
+    # Read BUSY while the frame is still arriving
+    stream.frame(lens_words(image)[:6])
+    stream.read(model.STATUS, model.BUSY)
+    stream.frame(lens_words(image)[6:], first=False)
     stream.segment()
     stream.read(model.STATUS)
 
@@ -338,8 +342,8 @@ def case_malformed(h_range):
         image, _, _ = textured_frame(random, settings, h_range)
         return lens_words(image)
 
-    def long_line(words):
-        return words + random.randint(0, 1 << 32, size=1100 - len(words), dtype=np.int64).tolist()
+    def long_line(words, length=1100):
+        return words + random.randint(0, 1 << 32, size=length - len(words), dtype=np.int64).tolist()
 
     # Lines before the first frame start: full, short, long and an unfinished one
     lines = rows()
@@ -352,9 +356,9 @@ def case_malformed(h_range):
     stream.frame(rows()[:10])
     stream.frame(rows()[:30])
 
-    # Full frame with a gap inside row 5, a long stored line, then two lines past the window
+    # Full frame with a gap inside row 5, a stored line of over 2,048 lenses, then two lines past the window
     lines = rows()
-    lines[12] = long_line(lines[12])
+    lines[12] = long_line(lines[12], 2100)
     stream.frame(lines[:5])
     stream.line(lines[5][:50], last=False)
     stream.idle(37)

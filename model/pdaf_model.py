@@ -343,6 +343,11 @@ class Engine:
             undefined = self.unknown
             if not self.settled:
                 undefined |= SHORT_LINE | LONG_LINE | EARLY_FRAME | RUNNING | BUSY
+
+                # An open frame holds its descriptor in the queue
+                if self.frame is not None and not self.frame.closed:
+                    value |= BUSY
+                    undefined &= ~BUSY
             defined &= ~undefined
         elif address in FIELDS:
             value = register_value(self.staged, address)
