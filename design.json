@@ -1,18 +1,44 @@
 {
   "top": "pdaf",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ctl_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pdaf_tb",
-    "files": ["tb/pdaf_bench_pkg.sv", "tb/asap7_cells.v", "tb/pdaf_tb.sv"],
+    "files": [
+      "tb/pdaf_bench_pkg.sv",
+      "tb/asap7_cells.v",
+      "tb/pdaf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -32,9 +58,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/pdaf_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/pdaf_func.sdc", "flow/pdaf_shift.sdc"]},
-  "goal": {"figure": "lens_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/pdaf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lens_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -450,13 +450,15 @@ release either one at any time while both clocks run.
        reset. ``s_axis_tready`` is 0 from the fourth ``clk`` edge of the
        reset until the fourth edge after its release. A register transfer
        that is waiting for the core is acknowledged after the reset ends,
-       against the reset register values.
+       against the reset register values. A transfer whose acknowledge the
+       reset overtakes is performed again after the release.
    * - ``ctl_rst_n``
      - 4 cycles of ``ctl_clk``
      - Clears the control-clock side of the register port. ``reg_ack``
        is 0 during the reset. A transfer that the reset interrupts may land
-       once or not at all. After the release a new request is taken once the
-       core side has finished the old one.
+       not at all, once, or twice if ``reg_req`` is still held after the
+       release, so repeat the transfer after a reset. After the release a
+       new request is taken once the core side has finished the old one.
    * - both
      - both lengths
      - All of the above. The two may start and end in any order.

@@ -391,13 +391,14 @@ last column in that word (k = 3 when H_RANGE is a multiple of 4):
    * - k + 72
      - ``sol_valid`` rises
    * - k + 73
-     - The record enters the formatter's queue
-   * - k + 74
-     - ``m_axis_tvalid`` rises with the record
+     - ``m_axis_tvalid`` rises with the record, which passes the empty
+       queue straight into the output register
 
 The testbench measures ``record_latency_cycles`` as the number of cycles from
 edge 0 to the first edge at which it samples ``m_axis_tvalid`` = 1 with the
-record, k + 75, that is 78 at H_RANGE = 8, against the limit of 80. A new
+record, k + 74, that is 77 at H_RANGE = 8, against the limit of 80. A record
+that waits in the queue behind a stalled output leaves later, which the limit
+does not count because it holds without backpressure. A new
 pipeline stage on this path must be paid for elsewhere.
 
 A block row needs 8 new lines, that is 8 W input cycles, and its bursts take

@@ -21,6 +21,17 @@ sdc = ["flow/pdaf_func.sdc"]
 name = "shift"
 sdc = ["flow/pdaf_shift.sdc"]
 
+# Scan ports in functional mode, half a period of their chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.471]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
