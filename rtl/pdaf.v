@@ -1,7 +1,7 @@
 // Tangerine-PDAF top
 
 module pdaf #(
-    parameter H_RANGE = 8
+    parameter H_RANGE = 6
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Figures at the slow corner in
+``func``; area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 10 10 10 10 8 12
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - synthesis
+     - e499882, H_RANGE 8 and 6
+     - met
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,489 (H 8), 8,689 (H 6)
