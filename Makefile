@@ -1,0 +1,37 @@
+# Tangerine-PDAF build
+
+H_RANGE ?= $(shell sed -n 's/.*parameter H_RANGE *= *\([0-9]*\).*/\1/p' rtl/pdaf.v)
+NUM_CORES ?= 8
+BUILD := build
+PYTHON ?= python3
+
+.PHONY: all model synth floorplan place picture eqcheck check-layout early ci-signoff ci
+
+all: place
+
+# Reference model and generated cases
+model:
+	$(PYTHON) model/gen_cases.py --h-range $(H_RANGE)
+	$(PYTHON) model/pdaf_model.py --selftest
+
+# Sign-off groups that CI runs on every landing
+ci-signoff:
+	signoff run signoff/pdaf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+# Constraints and taps of the placed design, before routing
+early: place
+	signoff run signoff/pdaf.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets of the placed design
+check-layout: place
+	LAYOUT_FILE=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_layout.tcl
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: place
+
+# Everything CI runs on a landing
+ci: ci-signoff place eqcheck check-layout early
+
+include tools/sim.mk
+include tools/flow.mk
+include tools/eqcheck.mk

@@ -1,0 +1,400 @@
+# Floorplan and scan check
+
+set misses {}
+proc miss {text} {
+    lappend ::misses $text
+    puts "check_layout: MISS $text"
+}
+
+# Read a flow setting from the environment or from the flow's make files
+proc setting {name} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    set files [list [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]]
+    if {[info exists ::env(FLOW_HOME)]} {
+        lappend files $::env(FLOW_HOME)/platforms/asap7/config.mk
+    }
+    foreach path $files {
+        if {![file readable $path]} {
+            continue
+        }
+        set channel [open $path]
+        set text [read $channel]
+        close $channel
+        set value ""
+        foreach line [split $text \n] {
+            regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=(.*)" $line -> value
+        }
+        set value [string trim [regsub {#.*} $value ""]]
+        if {$value ne "" && ![string match {*$(*} $value]} {
+            return $value
+        }
+    }
+    puts "check_layout: MISS the flow setting $name is not found"
+    exit 1
+}
+
+# Load the layout unless a session already holds one
+if {[ord::get_db_block] eq "NULL"} {
+    if {![info exists ::env(LAYOUT_FILE)]} {
+        puts "check_layout: MISS set LAYOUT_FILE to a placed DEF or odb"
+        exit 1
+    }
+    set layout $::env(LAYOUT_FILE)
+    if {[file extension $layout] eq ".odb"} {
+        read_db $layout
+    } else {
+        set platform $::env(FLOW_HOME)/platforms/asap7/lef
+        read_lef $platform/asap7_tech_1x_201209.lef
+        foreach flavor {R L SL} {
+            read_lef $platform/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+        }
+        read_lef $platform/fakeram_256x128.lef
+        read_def $layout
+    }
+}
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Sort the cells
+set macros {}
+set cells {}
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "BLOCK"} {
+        lappend macros $inst
+    } elseif {$type ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} && ![string match ENDCAP* $type]} {
+        lappend cells $inst
+    }
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend flops $inst
+    }
+}
+puts "check_layout: [llength $macros] macros, [llength $cells] cells, [llength $flops] flops"
+
+# Utilization
+set used 0.0
+foreach inst [concat $macros $cells] {
+    set box [$inst getBBox]
+    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+puts [format "check_layout: utilization %.1f%%" $utilization]
+if {abs($utilization - 53.0) > 3.0} {
+    miss [format "utilization %.1f%% is not within 3 points of 53%%" $utilization]
+}
+
+# Macro orientation
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MY}} {
+        miss "macro [$inst getName] is [$inst getOrient], not R0 or MY"
+    }
+}
+
+# Keep-outs around macros
+set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $micron)}]
+set halo_y [expr {round([setting MACRO_ROWS_HALO_Y] * $micron)}]
+if {$halo_x <= 0 || $halo_y <= 0} {
+    miss "the macro keep-out is [setting MACRO_ROWS_HALO_X] by [setting MACRO_ROWS_HALO_Y] um"
+}
+
+proc outlines {objects} {
+    lmap object $objects {
+        set box [$object getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+proc count_inside {shapes x0 y0 x1 y1} {
+    set inside 0
+    foreach shape $shapes {
+        lassign $shape left bottom right top
+        incr inside [expr {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top}]
+    }
+    return $inside
+}
+
+set cell_outlines [outlines $cells]
+set row_outlines [outlines [$block getRows]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set y0 [expr {[$box yMin] - $halo_y}]
+    set x1 [expr {[$box xMax] + $halo_x}]
+    set y1 [expr {[$box yMax] + $halo_y}]
+    set cells_inside [count_inside $cell_outlines $x0 $y0 $x1 $y1]
+    set rows_inside [count_inside $row_outlines $x0 $y0 $x1 $y1]
+    if {$cells_inside || $rows_inside} {
+        miss "$cells_inside cells and $rows_inside rows inside the keep-out of [$inst getName]"
+    }
+}
+
+# Regions from the macro bands
+set west_end [$core xMax]
+set east_start [$core xMin]
+set north {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set west_end [expr {min($west_end, [$box xMin])}]
+    set east_start [expr {max($east_start, [$box xMax])}]
+    if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+        lappend north [list $inst [$box xMin]]
+    }
+}
+
+# Find the middle one of the north band's channels between an MY and an R0 macro
+set channels {}
+set north [lmap pair [lsort -integer -index 1 $north] {lindex $pair 0}]
+foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+    if {[$left getOrient] eq "MY" && [$right getOrient] eq "R0"} {
+        lappend channels [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
+    }
+}
+if {[llength $channels] == 0} {
+    miss "the north band has no channel between an MY and an R0 macro"
+    set channels {{0 0}}
+}
+set channel [lindex $channels [expr {[llength $channels] / 2}]]
+
+# Pin sides
+set third [expr {[$die dy] / 3}]
+set middle [list [expr {[$die yMin] + $third}] [expr {[$die yMax] - $third}]]
+set rules [list \
+    {s_axis_*} west $middle \
+    {m_axis_*} east $middle \
+    {reg_* ctl_clk ctl_rst_n} north [list $east_start [$die xMax]] \
+    {scan_*} north [list [$die xMin] $west_end] \
+    {clk rst_n} north $channel]
+set astray {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set rule ""
+    foreach {patterns edge span} $rules {
+        foreach pattern $patterns {
+            if {$rule eq "" && [string match $pattern $name]} {
+                set rule [list $patterns $edge $span]
+            }
+        }
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {$rule eq "" || [llength $boxes] == 0} {
+        miss "pin $name has no side or is not placed"
+        continue
+    }
+    lassign $rule patterns edge span
+    lassign $span low high
+    foreach box $boxes {
+        switch $edge {
+            west {set found [expr {[$box xMin] == [$die xMin]}]; set along [$box yMin]}
+            east {set found [expr {[$box xMax] == [$die xMax]}]; set along [$box yMin]}
+            north {set found [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin]}
+        }
+        if {!$found || $along < $low || $along > $high} {
+            dict lappend astray $rule $name
+        }
+        if {[[$box getTechLayer] getRoutingLevel] > 7} {
+            miss "pin $name is on [[$box getTechLayer] getName]"
+        }
+    }
+}
+dict for {rule names} $astray {
+    lassign $rule patterns edge span
+    lassign $span low high
+    miss [format "%d pins of %s lie off the %s edge from %.2f to %.2f um (%s)" [llength $names] $patterns $edge \
+        [expr {double($low) / $micron}] [expr {double($high) / $micron}] [join [lrange $names 0 3] " "]]
+}
+
+# Routing layers
+if {[setting MAX_ROUTING_LAYER] ne "M7"} {
+    miss "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not M7"
+}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set power [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {!$power && $layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+                miss "net [$net getName] has a special wire on [$layer getName]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$power || $wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+            miss "net [$net getName] is routed on [$layer getName]"
+            break
+        }
+    }
+}
+
+# Trace a net back through buffers and inverters to a port or a cell pin
+proc source_of {net} {
+    set start $net
+    if {[info exists ::source($start)]} {
+        return $::source($start)
+    }
+    set found {}
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set found [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$found ne {} || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            set found [list pin $inst [[$driver getMTerm] getName]]
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    set ::source($start) $found
+    return $found
+}
+
+# Follow a clock port through buffers and clock gates to its flops
+proc clock_flops {block port} {
+    set flops {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(DFF|SDF)} $master] && $pin eq "CLK"} {
+                lappend flops $inst
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } else {
+                set inputs 0
+                set output NULL
+                foreach other [$inst getITerms] {
+                    incr inputs [$other isInputSignal]
+                    if {[$other isOutputSignal]} {
+                        set output [$other getNet]
+                    }
+                }
+                if {$inputs == 1} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# Scan flops, their clocks and enables
+foreach port {clk ctl_clk} {
+    foreach inst [clock_flops $block $port] {
+        set domain_of($inst) $port
+    }
+}
+set next {}
+foreach inst $flops {
+    set name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        miss "flop $name is not a scan flop"
+        continue
+    }
+    if {![info exists domain_of($inst)]} {
+        set domain_of($inst) "no clock port"
+    }
+    if {[source_of [[$inst findITerm SE] getNet]] ne {port scan_en}} {
+        miss "SE of $name does not come from scan_en"
+    }
+    lassign [source_of [[$inst findITerm SI] getNet]] kind from pin
+    if {$kind eq "port"} {
+        set key $from
+    } elseif {$kind eq "pin" && $pin eq "QN" && [string match SDFH* [[$from getMaster] getName]]} {
+        set key $from
+    } else {
+        miss "SI of $name comes from neither scan_in nor a scan flop"
+        continue
+    }
+    if {[dict exists $next $key]} {
+        miss "two scan flops follow [expr {$kind eq "port" ? $key : [$key getName]}]"
+    }
+    dict set next $key $inst
+}
+
+# Follow each chain from scan_in to scan_out
+set lengths {}
+set seen 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set domain [expr {$chain < 15 ? "clk" : "ctl_clk"}]
+    set key "scan_in\[$chain\]"
+    set length 0
+    set last ""
+    while {[dict exists $next $key] && $length <= [llength $flops]} {
+        set key [dict get $next $key]
+        set last $key
+        incr length
+        if {$domain_of($key) ne $domain} {
+            miss "chain $chain holds [$key getName] on $domain_of($key)"
+        }
+    }
+    lappend lengths $length
+    incr seen $length
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [source_of [expr {$out_port eq "NULL" ? "NULL" : [$out_port getNet]}]] kind from pin
+    if {$length == 0 || $kind ne "pin" || $from ne $last || $pin ne "QN"} {
+        miss "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+    }
+    if {$kind eq "pin" && [regexp {(^|[./])stage1(\$|_reg|\\?\[|$)} [$from getName]]} {
+        miss "chain $chain ends on the synchronizer stage [$from getName]"
+    }
+}
+puts "check_layout: chain lengths $lengths"
+if {$seen != [llength $flops]} {
+    miss "[expr {[llength $flops] - $seen}] flops are on no chain"
+}
+set core_lengths [lrange $lengths 0 14]
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    miss "chains 0 to 14 are not balanced"
+}
+
+# Verdict
+if {[llength $misses]} {
+    puts "check_layout: FAIL with [llength $misses] misses"
+    exit 1
+}
+puts "check_layout: PASS"
