@@ -396,7 +396,7 @@ last column in that word (k = 3 when H_RANGE is a multiple of 4):
 
 The testbench measures ``record_latency_cycles`` as the number of cycles from
 edge 0 to the first edge at which it samples ``m_axis_tvalid`` = 1 with the
-record, k + 74, that is 77 at H_RANGE = 8, against the limit of 80. A record
+record, k + 74, that is 75 at H_RANGE = 6 (77 at 8), against the limit of 80. A record
 that waits in the queue behind a stalled output leaves later, which the limit
 does not count because it holds without backpressure. A new
 pipeline stage on this path must be paid for elsewhere.
@@ -407,6 +407,45 @@ release. At W = 1,024 with the widest window (X0 = H_RANGE rounded up to a
 multiple of 4, BX = 63) the writer claims row 8 j + 20 about 4 W = 4,096
 cycles after block row j could start, while block row j releases its slots
 after about 4,000 cycles. The margin is about 90 cycles at H_RANGE = 8.
+
+Cell budget
+~~~~~~~~~~~
+
+The first synthesis replaced the plan's estimate of about 45,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells at H_RANGE 6
+     - Cells at H_RANGE 8
+   * - line buffer with slices
+     - 16,357
+     - 16,722
+   * - correlator without tensor
+     - 14,404
+     - 19,478
+   * - tensor
+     - 8,201
+     - 8,290
+   * - solve
+     - 4,402
+     - 4,341
+   * - input, sequencer, rotation, formatter, registers
+     - 6,313
+     - 6,391
+   * - total
+     - 59,677
+     - 65,222
+
+Each step of H_RANGE adds two lanes and two window columns, about 2,800
+cells. The line buffer holds 5,120 flops in its slices (a word register and
+a write-data register of 128 bits at each macro). H_RANGE is 6, the value
+inside 6 to 12 that comes nearest 50,000 cells. Nothing was added to or
+taken out of the design to reach a figure. At H_RANGE = 6 the last column of
+a block is lens 1 of its word, so the record latency is 75 cycles, and the
+slot margin at W = 1,024 is about 30 cycles more than at 8.
 
 Input port
 ----------
@@ -475,10 +514,13 @@ Floorplan
 ---------
 
 The core area is the macro area plus the synthesized cell area after the
-scan swap, divided by the starting utilization of 53%. The planned figures
-are (28,090 + 7,800) / 0.53 = 67,700 um2, about 330 x 206 um at 1.6:1 with
-the wide side north and south. The outline is fixed at RTL freeze from the
-synthesized area.
+scan swap, divided by the starting utilization of 53%. The first plan had
+(28,090 + 7,800) / 0.53 = 67,700 um2. The first synthesis at H_RANGE = 6
+gives 8,689 um2 of cells, 9,632 um2 after the scan swap (scan flops are about
+11% larger), so the core is (28,090 + 9,632) / 0.53 = 71,430 um2, which the
+floorplan script snaps to 337.4 x 211.7 um at 1.6:1 with the wide side north
+and south. The floorplan script computes these figures from the netlist on
+every run. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

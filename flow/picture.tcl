@@ -21,6 +21,11 @@ if {![gui::enabled]} {
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
 
-    save_image -resolution 0.25 $::env(PICTURE)
+    # Draw at PICTURE_UM_PER_PIXEL, 0.25 um a pixel unless set
+    set um_per_pixel 0.25
+    if {[info exists ::env(PICTURE_UM_PER_PIXEL)]} {
+        set um_per_pixel $::env(PICTURE_UM_PER_PIXEL)
+    }
+    save_image -resolution $um_per_pixel $::env(PICTURE)
     puts "picture: wrote $::env(PICTURE)"
 }

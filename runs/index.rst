@@ -26,3 +26,12 @@ One row per run that decided something. Figures at the slow corner in
      - not run
      - not run
      - 9,489 (H 8), 8,689 (H 6)
+   * - 002
+     - detailed placement
+     - 8899830
+     - +31.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,632 after scan swap
