@@ -68,12 +68,24 @@ module pdaf_fmt (
             m_axis_tvalid <= (queue_count != 2'd0) | sol_valid;
     end
 
+    // Reset tlast, a control output, so that it is never unknown
+    always @(posedge clk) begin
+        if (rst)
+            m_axis_tlast <= 1'b0;
+        else if (output_free) begin
+            if (queue_count != 2'd0)
+                m_axis_tlast <= queue_head[64];
+            else if (sol_valid)
+                m_axis_tlast <= record[64];
+        end
+    end
+
     always @(posedge clk) begin
         if (output_free) begin
             if (queue_count != 2'd0)
-                {m_axis_tlast, m_axis_tdata} <= queue_head;
+                m_axis_tdata <= queue_head[63:0];
             else if (sol_valid)
-                {m_axis_tlast, m_axis_tdata} <= record;
+                m_axis_tdata <= record[63:0];
         end
     end
 
