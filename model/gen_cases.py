@@ -548,9 +548,13 @@ def case_edges(h_range):
     for variant in variants:
         stream.commit(variant)
         stream.frame(rows)
+
+    # One block whose x quotient alone leaves 16 bits
+    stream.commit(geometry(48, 16, 16, 4, 1, 1, k=16, p=15, mu=1))
+    stream.frame(lens_words(saturating_ramp()))
     stream.finish()
 
-    expect_layout(case, [(1, 18, False)] * 4)
+    expect_layout(case, [(1, 18, False)] * 4 + [(1, 1, False)])
     tie = min(d for d in range(-h_range, h_range + 1) if d % 6 == 1)
 
     rejects = model.REJECT_X | model.REJECT_Y
@@ -577,7 +581,27 @@ def case_edges(h_range):
                 lambda engine: block(engine, 0, 13)["mx"] == tie)
     case.expect("texture past the range sets END_X and END_Y",
                 lambda engine: block(engine, 0, 16)["flags"] & ends == ends)
+    case.expect("steep ramp saturates SHIFT_X alone",
+                lambda engine: block(engine, 4, 0)["word"] & 0xFFFF == 0x8001
+                and block(engine, 4, 0)["flags"] & model.SATURATED != 0)
     return case
+
+
+def saturating_ramp():
+    # A steep ramp whose right sums are the left sums five lenses back gives
+    # a = 2, c = 134, bxy = 20 and D = 5, so ux leaves the 16-bit range
+    lines, width = 16, 48
+    image = np.zeros((lines, width, 4), dtype=np.int64)
+    for y in range(lines):
+        left = [0] * width
+        for x in range(width):
+            intensity = 160 + (69 * (x - 15) + 464 * (y - 3)) // 20
+            right = (intensity - 9) // 2 if x < 5 else left[x - 5]
+            left[x] = intensity - right
+            image[y, x] = [(left[x] + 1) // 2, right // 2, left[x] // 2, (right + 1) // 2]
+    if image.min() < 0 or image.max() > 255:
+        raise ValueError("saturating ramp leaves the 8-bit range")
+    return image
 
 
 def case_reset(h_range):
