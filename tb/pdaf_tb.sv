@@ -25,9 +25,12 @@ module pdaf_tb;
     localparam logic [7:0]  REG_CTRL    = 8'h00;
     localparam logic [7:0]  REG_STATUS  = 8'h01;
     localparam logic [7:0]  REG_FRAME   = 8'h02;
+    localparam logic [7:0]  REG_ORIGIN  = 8'h03;
     localparam logic [7:0]  REG_ID      = 8'h07;
     localparam logic [31:0] FRAME_RESET = 32'h0010_0400;
+    localparam logic [31:0] ORIGIN_HELD = 32'h0004_0018;
     localparam logic [23:0] BLOCK_ID    = 24'h504441;
+    localparam int          STATUS_RUNNING = 8;
     localparam int          STATUS_BUSY = 9;
 
     // Resets and their synchronizer delay
@@ -39,6 +42,7 @@ module pdaf_tb;
     // Limits of the bench
     localparam int     REG_TIMEOUT_CYCLES = 4000;
     localparam int     DRAIN_POLL_LIMIT   = 2000;
+    localparam int     START_RUN_READS    = 24;
     localparam longint WATCHDOG_CYCLES    = 200000;
     localparam longint RUN_LIMIT_CYCLES   = 8000000;
     localparam int     ERROR_LIMIT        = 10;
@@ -174,6 +178,7 @@ module pdaf_tb;
     int     ctl_high_edges;
     bit     port_busy;
     bit     side_busy;
+    int     burst_faults_seen;
     int     transfer_cycles;
     int     transfer_length;
 
@@ -296,6 +301,17 @@ module pdaf_tb;
         if (ctl_settled && $isunknown(reg_ack))
             fail("unknown reg_ack");
     end
+
+    // Line SRAM bursts with the wrong number of reads
+    task automatic report_burst_faults();
+        if (burst_faults != burst_faults_seen) begin
+            burst_faults_seen = burst_faults;
+            fail(burst_fault);
+        end
+    endtask
+
+    always @(negedge clk)
+        report_burst_faults();
 
     // AXI4-Stream rules
     m_axis_hold: assert property (@(negedge clk) disable iff (!core_settled)
@@ -461,8 +477,67 @@ module pdaf_tb;
         clk_drive();
     endtask
 
+    // Frame starts back to back, each cutting the one before. Some frame is
+    // in the engine throughout, so every STATUS read in between must show
+    // RUNNING and BUSY. The sequencer idles for a cycle between the cut
+    // frames, which a BUSY taken from the sequencer alone would show.
+    task automatic status_under_frame_starts();
+        logic [31:0] status;
+        bit          reads_done;
+        bit          accepted;
+        int          starts;
+        int          polls;
+
+        $display("%t STATUS reads under back-to-back frame starts", $realtime);
+        reg_write_data(REG_CTRL, 32'h1);
+        reads_done = 1'b0;
+        starts = 0;
+        fork
+            begin
+                clk_drive();
+                s_axis_tdata = 32'h0;
+                s_axis_tlast = 1'b0;
+                s_axis_tuser = 1'b1;
+                s_axis_tvalid = 1'b1;
+                do begin
+                    @(negedge clk);
+                    accepted = s_axis_tready === 1'b1;
+                    if (accepted)
+                        starts++;
+                    clk_drive();
+                end while (!(reads_done && accepted));
+                s_axis_tvalid = 1'b0;
+                s_axis_tuser = 1'b0;
+            end
+            begin
+                wait (starts > 0);
+                for (int read = 0; read < START_RUN_READS; read++) begin
+                    reg_read_data(REG_STATUS, status);
+                    if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_RUNNING] !== 1'b1)
+                        fail($sformatf("STATUS reads %h during back-to-back frame starts, RUNNING and BUSY expected",
+                                       status));
+                end
+                reads_done = 1'b1;
+            end
+        join
+        $display("%t %0d frame starts under %0d STATUS reads", $realtime, starts, START_RUN_READS);
+
+        // Disable, wait for the cut frames to leave, clear their events
+        reg_write_data(REG_CTRL, 32'h0);
+        polls = 0;
+        do begin
+            reg_read_data(REG_STATUS, status);
+            polls++;
+        end while (status[STATUS_BUSY] !== 1'b0 && polls < DRAIN_POLL_LIMIT);
+        if (status[STATUS_BUSY] !== 1'b0)
+            fail("STATUS.BUSY stays set after the frame starts");
+        reg_write_data(REG_STATUS, 32'hf);
+        reg_check(REG_STATUS, '1, 32'h0, "STATUS after the frame starts");
+    endtask
+
     // Core reset of the minimum length
     task automatic core_reset_pulse();
+        count_bursts(1'b0);
         s_axis_tvalid = 1'b0;
         rst_n = 1'b0;
         repeat (CORE_RESET_CYCLES) clk_drive();
@@ -480,13 +555,25 @@ module pdaf_tb;
     task automatic core_reset_in_segment(input int segment);
         $display("%t core reset in segment %0d after %0d beats", $realtime, segment, beats_accepted);
         discard_records = 1'b1;
-        core_reset_pulse();
 
-        // Access the registers in the first control cycle after the reset
+        // Raise a write of ORIGIN just ahead of the reset. It waits for the
+        // core through the whole reset and must land after the release.
+        fork
+            reg_write_data(REG_ORIGIN, ORIGIN_HELD);
+            begin
+                wait (reg_req === 1'b1);
+                clk_drive();
+                core_reset_pulse();
+            end
+        join
+
+        // Check the reset values and the held write
         reg_check(REG_FRAME, '1, FRAME_RESET, "FRAME after a core reset");
+        reg_check(REG_ORIGIN, '1, ORIGIN_HELD, "ORIGIN written while the core was in reset");
         check_id();
 
         repeat (RESET_LEAVES_EDGE + 2) clk_drive();
+        count_bursts(1'b1);
         $display("%t core reset done, %0d records dropped", $realtime, records_discarded);
         exp_ptr = seg_exp_start[segment + 1];
         presented = 1'b0;
@@ -537,6 +624,7 @@ module pdaf_tb;
         reg_check(REG_FRAME, '1, FRAME_RESET, "FRAME after both resets");
         check_id();
         repeat (RESET_LEAVES_EDGE + 2) clk_drive();
+        count_bursts(1'b1);
         presented = 1'b0;
         previous_valid = 1'b0;
         discard_records = 1'b0;
@@ -560,6 +648,7 @@ module pdaf_tb;
         join
         repeat (8) clk_drive();
         start_done = 1'b1;
+        count_bursts(1'b1);
         $display("%t reset released (core %0d cycles, control %0d cycles)",
                  $realtime, core_cycles, ctl_cycles);
     endtask
@@ -938,11 +1027,14 @@ module pdaf_tb;
         repeat (2000) clk_drive();
         if (exp_mem[exp_ptr] !== EXP_END && !exp_mem[exp_ptr][66])
             fail($sformatf("expected record %0d never arrived", exp_ptr));
+        close_burst();
+        report_burst_faults();
         reg_read_data(REG_STATUS, status);
         if (status[STATUS_BUSY] !== 1'b0)
             fail("STATUS.BUSY set at the end of the run");
         $display("%0d beats, %0d records checked, %0d dropped by resets, %0d register transfers",
                  beats_accepted, records_checked, records_discarded, reg_transfers);
+        $display("%0d line SRAM bursts checked for their read count", bursts_checked);
         $display("s_axis_tready low for %0d cycles of offered beats, m_axis_tready low for %0d cycles",
                  input_stall_cycles, output_stall_cycles);
     endtask
@@ -1040,6 +1132,7 @@ module pdaf_tb;
         ctl_high_edges = 0;
         port_busy = 1'b0;
         side_busy = 1'b0;
+        burst_faults_seen = 0;
 
         // Inputs at time 0
         rst_n = 1'b0;
@@ -1082,6 +1175,7 @@ module pdaf_tb;
             end
         endcase
         load_case(case_name);
+        expect_burst_reads(expected_h_range);
 
         fork
             record_monitor();
@@ -1110,6 +1204,13 @@ module pdaf_tb;
                 finish_run();
                 if (input_stall_cycles == 0)
                     fail("output backpressure never stopped the input");
+            end
+
+            "registers": begin
+                for (int segment = 0; segment < segment_count; segment++)
+                    run_segment(segment, EVENT_NONE, -1);
+                status_under_frame_starts();
+                finish_run();
             end
 
             "reset_core": begin
