@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 BUILD := build
 PYTHON ?= python3
 
-.PHONY: all model synth floorplan place picture eqcheck check-layout early ci-signoff ci
+.PHONY: all model synth floorplan place picture eqcheck check-layout early ci-signoff ci signoff
 
 all: place
 
@@ -30,8 +30,9 @@ check-layout: place
 eqcheck: place
 
 # Everything CI runs on a landing
-ci: ci-signoff place eqcheck check-layout early
+ci: ci-signoff fourstate place eqcheck check-layout early
 
 include tools/sim.mk
 include tools/flow.mk
 include tools/eqcheck.mk
+include tools/fourstate.mk
