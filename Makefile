@@ -29,6 +29,16 @@ check-layout: place
 # Equivalence of the placed netlist with the RTL
 eqcheck: place
 
+# Targets that sign-off does not measure, on the placed design as it stands
+TARGETS_LAYOUT ?= $(PLACED_DEF)
+TARGETS_FLOORPLAN ?= $(RESULTS_DIR)/2_floorplan.def
+TARGETS_POST_CTS ?= 0
+
+.PHONY: check-targets
+check-targets:
+	LAYOUT_FILE=$(TARGETS_LAYOUT) FLOORPLAN_FILE=$(TARGETS_FLOORPLAN) POST_CTS=$(TARGETS_POST_CTS) \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit scripts/check_targets.tcl
+
 # Everything CI runs on a landing
 ci: ci-signoff fourstate place eqcheck check-layout early
 
@@ -36,3 +46,4 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/fourstate.mk
+include tools/scan.mk
