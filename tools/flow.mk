@@ -33,13 +33,15 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 # Read the ORFS settings that the steps need, afresh on each call that builds
-FLOW_GOALS := synth floorplan place picture all early eqcheck check-layout ci do-gatesyn
+FLOW_GOALS := synth floorplan place picture all early eqcheck check-layout ci do-gatesyn \
+	cts grt route final gds signoff
 FLOW_VARIABLES := RESULTS_DIR DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES \
 	DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR TIEHI_CELL_AND_PORT \
 	TIELO_CELL_AND_PORT SYNTH_KEEP_MODULES SYNTH_NETLIST_FILES LAYER_PARASITICS_FILE \
 	PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL \
 	POST_PDN_TCL PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL \
-	POST_DETAIL_PLACE_TCL
+	POST_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL \
+	POST_DETAIL_ROUTE_TCL POST_FINAL_REPORT_TCL
 ifneq ($(filter $(FLOW_GOALS),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
 $(shell mkdir -p $(WORK_HOME) && $(FLOW_ORFS) $(addprefix print-,$(FLOW_VARIABLES)) 2>&1 \
 	| sed -n 's/^\([A-Z0-9_]*\): \(.*\)$$/ORFS_\1 := \2/p' > $(WORK_HOME)/orfs.mk)
@@ -161,3 +163,34 @@ picture: place
 		TECH_LEF=$(ORFS_TECH_LEF) LEF_FILES="$(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 		$(OPENROAD) -exit $(FLOW_PROJECT)/flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		&& test -s $(PICTURE))
+
+# Clock tree, with setup and hold repair against the built tree
+FLOW_CLOCK_TREE_INPUTS = $(ORFS_PRE_CTS_TCL) $(ORFS_POST_CTS_TCL) \
+	$(FLOW_PROJECT)/flow/clock_tree.tcl $(ORFS_SDC_FILE)
+
+.PHONY: cts
+cts: place
+	@$(call flow_step,4_1_cts,3_5_place_dp,$(FLOW_CLOCK_TREE_INPUTS),\
+		$(FLOW_ORFS) do-4_1_cts do-4_cts && $(call flow_def,4_cts))
+
+# Global route, which fails on overflow, then detailed route and fill
+.PHONY: grt route
+grt: cts
+	@$(call flow_step,5_1_grt,4_1_cts,$(ORFS_FASTROUTE_TCL) $(ORFS_PRE_GLOBAL_ROUTE_TCL),\
+		$(FLOW_ORFS) do-5_1_grt && $(call flow_def,5_1_grt))
+
+route: grt
+	@$(call flow_step,5_2_route,5_1_grt,$(ORFS_POST_DETAIL_ROUTE_TCL) $(ORFS_SDC_FILE),\
+		$(FLOW_ORFS) do-5_2_route && $(call flow_def,5_2_route))
+	@$(call flow_step,5_3_fillcell,5_2_route,,\
+		$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, DEF, netlist and figures, then the GDS merged by KLayout
+.PHONY: final gds
+final: route
+	@$(call flow_step,6_report,5_3_fillcell,$(ORFS_POST_FINAL_REPORT_TCL) $(FLOW_PROJECT)/flow/clock_tree.tcl,\
+		$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+gds: final
+	@$(call flow_step,6_gds,6_report,,\
+		$(FLOW_ORFS) do-gds && test -s $(RESULTS_DIR)/6_final.gds)
