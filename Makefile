@@ -39,6 +39,10 @@ check-targets:
 	LAYOUT_FILE=$(TARGETS_LAYOUT) FLOORPLAN_FILE=$(TARGETS_FLOORPLAN) POST_CTS=$(TARGETS_POST_CTS) \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit scripts/check_targets.tcl
 
+# Layout to GDS, then the whole sign-off
+signoff: gds
+	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES)
+
 # Everything CI runs on a landing
 ci: ci-signoff fourstate place eqcheck check-layout early
 

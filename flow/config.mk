@@ -59,3 +59,32 @@ export SKIP_REPORT_METRICS = 1
 # Repair: keep 20 ps of hold in hand, since the line SRAM inputs need 50 ps
 # and wires are only estimated until routing
 export HOLD_SLACK_MARGIN = 20
+
+# Clock tree: the line SRAMs join the register tree after it is built, each
+# through a buffer of its own, 40 ps ahead of the flops, to cover their 50 ps
+# input hold. The stock repair after the tree is skipped, because the port
+# budgets must be read again first.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_SDC_FILE = $(SDC_FILE)
+export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Bound the skew to the 30 ps that the port budgets allow around the mean
+# arrival, and aim the clock-pin slew at the slow corner at the 60 ps limit
+# that holds at the typical one
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export OUTPUT_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Routing: repair hold once more on the extracted wires, with the port
+# budgets read against the routed tree. Repaired at global route only, a port
+# path that had kept 20 ps missed hold by 11 ps at sign-off.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export ROUTED_HOLD_SLACK_MARGIN = 5
+
+# Routed figures
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# Drop analysis is left to sign-off, which feeds the grid at the M9 pins
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
