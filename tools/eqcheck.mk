@@ -56,3 +56,7 @@ eqcheck:
 		grep 'Verdict' run.log; \
 		if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $(EQCHECK_DIR)/run.log"; exit 1; fi
 	@echo "eqcheck: PASS"
+
+# Tool-neutral name used by the top Makefile
+.PHONY: equivalence
+equivalence: eqcheck
