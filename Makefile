@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 BUILD := build
 PYTHON ?= python3
 
-.PHONY: all model synth floorplan place picture eqcheck check-layout early ci-signoff ci signoff
+.PHONY: all model synth floorplan place picture equivalence check-layout early ci-signoff ci signoff
 
 all: place
 
@@ -27,7 +27,7 @@ check-layout: place
 	LAYOUT_FILE=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_layout.tcl
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: place
+equivalence: place
 
 # Targets that sign-off does not measure, on the placed design as it stands
 TARGETS_LAYOUT ?= $(PLACED_DEF)
@@ -44,7 +44,7 @@ signoff: gds
 	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES)
 
 # Everything CI runs on a landing
-ci: ci-signoff fourstate place eqcheck check-layout early
+ci: ci-signoff fourstate place equivalence check-layout early
 
 include tools/sim.mk
 include tools/flow.mk

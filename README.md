@@ -68,7 +68,7 @@ that results survive a fresh clone:
 | `make floorplan` | Outline, macros, taps and power grid |
 | `make place` | Global placement, scan stitch, repair and detailed placement |
 | `make picture` | The placed layout as a PNG |
-| `make eqcheck` | Proves the placed netlist equal to the RTL |
+| `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make check-layout` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make ci` | All of the above that CI runs |
