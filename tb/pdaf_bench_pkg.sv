@@ -15,6 +15,7 @@ package pdaf_bench_pkg;
     longint burst_end[$];
     longint last_read_edge = 0;
     longint read_edges = 0;
+    bit     reads_recorded = 1'b0;
 
     // Read edges per burst. The macros are read at every fourth column and
     // at the first column of a block row, so a burst has 4 reads, or
@@ -66,12 +67,18 @@ package pdaf_bench_pkg;
         burst_reads = 0;
     endfunction
 
+    // Record reads from the next edge on, or stop. Reads are not recorded
+    // until the bench turns this on.
+    function automatic void record_reads(input bit on);
+        reads_recorded = on;
+    endfunction
+
     // Record a read edge. The macros of one block row read on the same edge,
     // so a repeated edge is counted once.
     function automatic void note_read();
         longint edge_index;
         edge_index = edge_now();
-        if (edge_index < 0 || (read_edges > 0 && edge_index == last_read_edge))
+        if (!reads_recorded || edge_index < 0 || (read_edges > 0 && edge_index == last_read_edge))
             return;
         if (read_edges > 0 && edge_index - last_read_edge < longint'(BURST_GAP)) begin
             if (burst_end.size() > 0)

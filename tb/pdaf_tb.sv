@@ -172,6 +172,7 @@ module pdaf_tb;
 
     // Reset state as seen at the rising edges
     bit     start_done;
+    bit     core_reset_acted;
     int     core_low_edges;
     int     core_high_edges;
     int     ctl_low_edges;
@@ -282,6 +283,16 @@ module pdaf_tb;
     wire ctl_in_reset  = ctl_low_edges >= RESET_ACTS_EDGE && ctl_high_edges < RESET_LEAVES_EDGE;
     wire core_settled  = start_done && rst_n && core_high_edges >= 8;
     wire ctl_settled   = start_done && ctl_rst_n && ctl_high_edges >= 8;
+
+    // Record line SRAM reads only while the core runs: once a core reset has
+    // acted, and not from the fall of rst_n to the fourth edge after its
+    // release. From a random start the macro pins can show a read before the
+    // first reset has acted, and that read belongs to no block.
+    always @(negedge clk) begin
+        if (core_in_reset)
+            core_reset_acted = 1'b1;
+        record_reads(core_reset_acted && rst_n && core_high_edges >= RESET_LEAVES_EDGE);
+    end
 
     // Check outputs held by a reset
     always @(negedge clk) begin
@@ -763,7 +774,8 @@ module pdaf_tb;
         forever begin
             @(negedge clk);
             edge_index = edge_now() + 1;
-            if (m_axis_tvalid === 1'b1 && !presented && !core_in_reset) begin
+            // Valid before the first core reset has acted is the start state
+            if (m_axis_tvalid === 1'b1 && !presented && core_reset_acted && !core_in_reset) begin
                 presented = 1'b1;
                 first_valid_edge = edge_index;
             end
@@ -1126,6 +1138,7 @@ module pdaf_tb;
         heavy_phases = 0;
         spell_done = 1'b0;
         start_done = 1'b0;
+        core_reset_acted = 1'b0;
         core_low_edges = 0;
         core_high_edges = 0;
         ctl_low_edges = 0;
