@@ -8,7 +8,7 @@ and the requirements added the cases S1 to S5, again by reasoning alone. Each
 finding below has its failing case, its severity, the fix that the plan and
 the specification now carry, and the test or run that covers it. The status
 column says whether that test or run exists and passes at the commit named in
-the README.
+the README, where "passes" means that the named run or check passed there.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ the README.
        and carries it in its frame descriptor to the sequencer, and each
        block carries what the solve and formatter need.
      - Bench run ``settings``
-     - see README
+     - passes
    * - R2
      - The packer is clock-gated while no data arrives. A reset in mid-line
        would leave its gate shut and its position stale, and from a random
@@ -38,9 +38,10 @@ the README.
      - serious
      - Each clock gate's enable is ORed with its domain's reset at the gate.
        The minimum reset length counts the gate's cycle.
-     - Bench runs ``reset_core`` and ``reset_both`` (random start state).
-       The four-state simulation after reset is not built yet.
-     - partly open
+     - Bench runs ``reset_core`` and ``reset_both`` (random start state),
+       and the four-state bench after both resets (``make fourstate``),
+       which found m_axis_tlast unknown until it was given a reset.
+     - passes
    * - R3
      - A frame start after stored row 41 with BY = 10 leaves rows that are
        never released, so ``s_axis_tready`` stays low until reset. A line
@@ -50,7 +51,7 @@ the README.
        are dropped and all its slots released, with a sticky flag. Lenses
        past 1,024 and beats before the first frame start are dropped.
      - Bench runs ``malformed`` and ``cut``
-     - see README
+     - passes
    * - R4
      - BY = 0 stores rows that no block row reads, so none is freed and the
        input stops for good. Reset values of zero would be an illegal window.
@@ -59,7 +60,7 @@ the README.
        commit checks the whole set. While disabled, ``s_axis_tready`` is 1
        and beats are dropped.
      - Bench run ``registers``
-     - see README
+     - passes
    * - R5
      - With Y0 = 5 the first stored row is frame line 1 on an even slot, so
        an ECO swap selected by slot parity alone swaps the wrong lines.
@@ -77,7 +78,7 @@ the README.
        without a read. It is named as the macro's model for sign-off.
      - Every bench run. The ``workload`` run stores 96 rows in 20 slots, so
        every slot is reused.
-     - see README
+     - passes
    * - R7
      - H_RANGE = 6, W = 1,022, X0 = 8, BX = 63 is legal, and lenses 1,020 and
        1,021 sit in word 255, which a packer without a line restart never
@@ -85,10 +86,9 @@ the README.
      - serious
      - The packer restarts at every line and writes a zero-padded partial
        word at tlast.
-     - Bench run ``narrow`` (W = 1,022). At H_RANGE = 8 a window cannot end
-       in a partial word, so the run covers the padding of the line's last
-       word but not a block reading it.
-     - see README
+     - Bench run ``narrow`` (W = 1,022). At H_RANGE = 6 the window's last
+       column is lens 1,021, in the zero-padded word 255.
+     - passes
    * - R8
      - Each macro draws 7.1 mA along 84 um of M5 fed only from the centre
        band, about 380 mV of drop against a limit of 21 mV.
@@ -96,8 +96,8 @@ the README.
      - One mesh of M5 to M9 straps over the whole core, macro bands
        included, with M5 to M6 vias over every macro and M7 straps about
        11 um apart.
-     - Sign-off IR drop on each rail. Not run yet.
-     - open
+     - Sign-off IR drop on each rail (runs/003 and runs/004)
+     - passes, 0.73% drop
    * - R9
      - A binary minimum search over 17 lanes needs five compare levels, but
        only two fit in a cycle at the slow corner.
@@ -105,7 +105,7 @@ the README.
      - A four-way tournament over three cycles. Latency becomes 78 of 80
        cycles.
      - ``record_latency_cycles`` of the ``workload`` run, and placed timing
-     - see README
+     - passes, 75 cycles
    * - R10
      - 24 gradient products per cycle cost about 9,000 cells against 5,000
        planned, and the centre band would reach 60% density.
@@ -113,14 +113,14 @@ the README.
      - Tensor planned at 8,000 cells in the east region. The core is sized
        from the area after the scan swap.
      - The first synthesis count by unit and the placed density
-     - see README
+     - recorded
    * - R11
      - The macro view already charges about 2.9 mW per macro at 1.06 GHz, so
        adding 5 mW on top would count 8 mW per macro.
      - minor
      - Macro clocks are never gated, and the limits add 2.1 mW per macro.
-     - Sign-off power. Not run yet.
-     - open
+     - Sign-off power on the workload's activity (runs/003 and runs/004)
+     - 110.5 mW in all
    * - R12
      - The slot margin at W = 1,024 was first quoted as 40 cycles at
        H_RANGE = 8.
@@ -128,7 +128,7 @@ the README.
      - Derived again in the plan (Latency and throughput), and the widest
        window is a required bench case.
      - ``lens_per_kcycle`` of the ``workload`` run
-     - see README
+     - passes, 1000
    * - S1
      - BY written after a frame's first beat and before its first block row
        would make the sequencer wait for rows the input never stores, and
@@ -137,7 +137,7 @@ the README.
      - A commit checks the whole set, and each frame carries its own copy of
        the committed settings from its first beat (as R1).
      - Bench run ``settings`` (a commit after four lines of a frame)
-     - see README
+     - passes
    * - S2
      - A 45-degree edge (Jxx = 1,000, Jyy = 1,001, Jxy = 990) fires the ratio
        test, and the plan removed one axis, chosen by noise.
@@ -146,7 +146,7 @@ the README.
        term is below the other's by a factor of 2^P. Otherwise both are
        kept.
      - Bench run ``edges``
-     - see README
+     - passes
    * - S3
      - With back-to-back frames and Y0 changing from 4 to 5, the old frame's
        last word reaches the staging register after the new Y0 is loaded, so
@@ -165,7 +165,7 @@ the README.
      - serious
      - A cut frame that has sent records gets one void record with tlast.
      - Bench run ``cut`` (cut by a frame start and by clearing ENABLE)
-     - see README
+     - passes
    * - S5
      - After a line that ends at lens 511, later words of its slot hold an
        older row, and blocks that read them look valid.
@@ -174,4 +174,4 @@ the README.
        include a short one. Such records' shift and confidence are
        undefined.
      - Bench run ``short``
-     - see README
+     - passes
