@@ -44,7 +44,7 @@ signoff: gds
 	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES)
 
 # Everything CI runs on a landing
-ci: ci-signoff fourstate place equivalence check-layout early
+ci: ci-signoff fourstate place equivalence check-layout scan-sim early
 
 include tools/sim.mk
 include tools/flow.mk
