@@ -520,7 +520,11 @@ gives 8,689 um2 of cells, 9,632 um2 after the scan swap (scan flops are about
 11% larger), so the core is (28,090 + 9,632) / 0.53 = 71,430 um2, which the
 floorplan script snaps to 337.4 x 211.7 um at 1.6:1 with the wide side north
 and south. The floorplan script computes these figures from the netlist on
-every run. The outline is fixed at RTL freeze.
+every run.
+
+The RTL is frozen from the commit that the README names. The outline at
+freeze is a die of 341.8 x 216.0 um with a core of 337.4 x 211.7 um (2.16 um
+core margin), and it stays fixed for the ECO.
 
 .. list-table::
    :header-rows: 1

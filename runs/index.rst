@@ -35,3 +35,21 @@ One row per run that decided something. Figures at the slow corner in
      - not run
      - not run
      - 9,632 after scan swap
+   * - 003
+     - sign-off, GDS
+     - bdbd0cc RTL, flow before 24f5a48
+     - +15.4
+     - 0
+     - -11.2
+     - 0
+     - 0
+     - 10,737
+   * - 004
+     - sign-off, GDS
+     - aa2589d
+     - +22.7
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 10,765

@@ -13,38 +13,51 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout: ten SRAMs in each of the north and south bands, logic in the centre band and the channels](doc/images/placed.png)
 
-The picture is the placed design of run 002, drawn by `make picture`.
+The picture is the placed design of [runs/002](runs/002-first-placement.rst), drawn by `make picture`.
 
 ## Status
 
-The design is at the trial-netlist stage: full RTL at H_RANGE = 6, placed on
-its floorplan at the real clock. It is not routed and not signed off.
+The RTL is frozen from commit aa2589d, at H_RANGE = 6, with a die of
+341.8 x 216.0 um (core 337.4 x 211.7 um). The layout of that commit is routed
+and streamed to GDS, and the sign-off command gives SIGNOFF PASS on it
+([runs/004](runs/004-second-signoff.rst)). The block is **not signed off**:
+one target of the project's own checks, the distance of the port flops from
+their edges, is missed and stands in `signoff/pending`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained input, `lens_per_kcycle` | at least 1000 | 1000 | bdbd0cc, bench `+test=workload` |
-| Block period, `block_period_cycles` | at most 64 | 64 | bdbd0cc, bench `+test=workload` |
-| Record latency, `record_latency_cycles` | at most 80 | 75 | bdbd0cc, bench `+test=workload` |
-| Bench runs on the RTL | 12 of 12 | 12 of 12 pass | bdbd0cc, `signoff run --only design,bench` |
-| Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,677 at H_RANGE 6 | bdbd0cc, [runs/001](runs/001-first-synthesis.rst) |
-| Starting utilization | 53% | 52.8% at the floorplan, 53.4% placed | 8899830, [runs/002](runs/002-first-placement.rst) |
-| Setup slack after placement, SS, `func` | at least -47 ps (5% of the period) | +31.3 ps (ideal clocks) | 8899830, [runs/002](runs/002-first-placement.rst) |
-| SLVT share | at most 25% of cells | 6.0% placed | 8899830, [runs/002](runs/002-first-placement.rst) |
-| Signal layers | M1 to M7 | M7 top routing layer set, not routed | 8899830 |
-| Setup and hold at SS and FF, routed | no negative slack | not run | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Sustained input, `lens_per_kcycle` | at least 1000 | 1000 | aa2589d, runs/004 |
+| Block period, `block_period_cycles` | at most 64 | 64 | aa2589d, runs/004 |
+| Record latency, `record_latency_cycles` | at most 80 | 75 | aa2589d, runs/004 |
+| Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,479 at H_RANGE 6 | aa2589d, runs/004; choice in [runs/001](runs/001-first-synthesis.rst) |
+| Starting utilization | 53% | 52.8% at the floorplan, 54.8% routed | aa2589d, runs/004 |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +22.7 ps (`func`), +273 ps (`shift`) | aa2589d, runs/004 |
+| Hold slack, SS and FF | at least 0 | +15.0 ps (FF), +32.3 ps (SS) | aa2589d, runs/004 |
+| Clock skew, insertion delay (SS) | reported | 61.8 ps, 383 ps | aa2589d, runs/004 |
+| Clock-pin slew at typical | at most 60 ps | 38.1 ps | aa2589d, runs/004 |
+| SLVT share | at most 25% of cells | 6.7% | aa2589d, runs/004 |
+| Static IR drop | 3% per rail | 0.73% | aa2589d, runs/004 |
+| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.5 mW | aa2589d, runs/004 |
+| Router violations, DRC beyond stock, LVS | clean | 0, 0, pass | aa2589d, runs/004 |
+| Signal layers | M1 to M7 | M1 to M7 | aa2589d, runs/004 |
+| Scan chains flushed | 16 of 16 | 16 of 16 on the routed netlist | aa2589d, `make scan-sim` |
+| No unknown control output after reset | none | none | aa2589d, `make fourstate` |
+| Port flops within 40 um of their edge | all | 3 west and 1 north beyond, worst 86.7 um | aa2589d, `make check-targets` |
+| Mutants caught | 85% and 70% | passing both bars | aa2589d, runs/004 |
+| Coverage | 90% lines and branches | 100% lines, 98.9% branches | aa2589d |
 
-What is closed: the specification and review table, the reference model, the
-RTL of every unit, the testbench with all twelve runs passing, mutants and
-coverage above their bars, the first synthesis and the choice of H_RANGE, the
-floorplan, macro placement, pins, power grid, scan swap and stitch, and
-placement with timing inside 5% of the period.
+Timing of the line SRAMs rests on their typical-only view with a 10% derate,
+so those paths are estimates.
 
-What is open: clock tree, routing, GDS and the whole sign-off run in both
-modes; the scan shift simulation; the four-state simulation after reset; the
-ECO. The review table ([doc/design_review.rst](doc/design_review.rst)) lists
-the findings that still wait for those steps (R2 in part, R5, R8, R11, S3).
+What is closed: the specification, review table and integration notes, the
+reference model, the RTL of every unit, the testbench with all twelve runs
+passing on the RTL and both netlists, mutants and coverage, the floorplan,
+power grid, scan, clock tree with the SRAMs' early branch, routing, GDS and a
+passing sign-off run.
+
+What is open: the port flops' distance from their edges; the ECO
+(R5 and S3 of [doc/design_review.rst](doc/design_review.rst)) and its
+sign-off configuration; Liberty and SPEF hand-off views.
 
 ## Building
 
@@ -71,7 +84,11 @@ that results survive a fresh clone:
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make check-layout` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make ci` | All of the above that CI runs |
+| `make scan-sim` | Flushes every scan chain of the last layout netlist |
+| `make fourstate` | Four-state simulation of the RTL through both resets |
+| `make check-targets` | Targets that sign-off does not measure |
+| `make signoff` | Layout to GDS, then the whole sign-off run |
+| `make ci` | What CI runs: sign-off's RTL groups, four-state simulation, placement, equivalence, layout check, scan flush, early sign-off |
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off groups
 lock, design, bench, mutants and coverage; the flow through detailed
