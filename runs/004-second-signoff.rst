@@ -63,3 +63,13 @@ the flops on average, as the plan asks.
 The block is therefore not signed off yet: the sign-off command passes, and
 one target of the project's own checks is missed. The next layout run pulls
 the port flops to their pins.
+
+CI duration
+-----------
+
+``bash .ci/run`` on a clean clone of commit 99fb6c0 with an empty build
+folder, as CI runs it, passed in 10.0 minutes (47 minutes of CPU): sign-off
+groups lock, design, bench, mutants and coverage in 3.5 minutes, the
+four-state bench, synthesis and placement in about 3, equivalence, the
+layout check, the scan flush of the placed netlist, and the early sign-off
+run in about 4.
