@@ -39,9 +39,13 @@ check-targets:
 	LAYOUT_FILE=$(TARGETS_LAYOUT) FLOORPLAN_FILE=$(TARGETS_FLOORPLAN) POST_CTS=$(TARGETS_POST_CTS) \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit scripts/check_targets.tcl
 
-# Layout to GDS, then the whole sign-off
+# Layout to GDS, the whole sign-off, then the project's own checks on the
+# final layout; a miss of any of them fails the target
 signoff: gds
 	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES)
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
 
 # Everything CI runs on a landing
 ci: ci-signoff fourstate place equivalence check-layout scan-sim early

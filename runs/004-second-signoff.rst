@@ -73,3 +73,11 @@ groups lock, design, bench, mutants and coverage in 3.5 minutes, the
 four-state bench, synthesis and placement in about 3, equivalence, the
 layout check, the scan flush of the placed netlist, and the early sign-off
 run in about 4.
+
+Picture
+-------
+
+doc/images/routed.png is the routed and filled layout of this run, drawn
+from its final DEF by flow/picture.tcl. At this scale the fill covers the
+rows and the signal wires do not show; doc/images/placed.png shows the cell
+placement.
