@@ -55,9 +55,10 @@ whole, in both modes at the slow, typical and fast corners, with
 The project's own scripts on the same layout: the scan shift simulation
 passes on all 16 chains of the routed netlist, the four-state bench passes,
 the layout check passes. The targets check fails on one item, the distance
-of port flops from their edges (``s_axis_tready``'s flop 85.7 um from the
-west edge, ``reg_wdata[17]``'s 86.7 um from the north edge, against 40 um),
-which stands in signoff/pending. The SRAM clock pins arrive 48.6 ps ahead of
+of port flops from their edges: three west-edge flops lie beyond 40 um
+(tlast's input flop 63.9 um, tuser's 42.3 um, ``s_axis_tready``'s 41.3 um),
+while the east and north port flops are within 7.8 um. It stands in
+signoff/pending. The SRAM clock pins arrive 48.6 ps ahead of
 the flops on average, as the plan asks.
 
 The block is therefore not signed off yet: the sign-off command passes, and

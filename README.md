@@ -42,7 +42,7 @@ their edges, is missed and stands in `signoff/pending`.
 | Signal layers | M1 to M7 | M1 to M7 | aa2589d, runs/004 |
 | Scan chains flushed | 16 of 16 | 16 of 16 on the routed netlist | aa2589d, `make scan-sim` |
 | No unknown control output after reset | none | none | aa2589d, `make fourstate` |
-| Port flops within 40 um of their edge | all | 3 west and 1 north beyond, worst 86.7 um | aa2589d, `make check-targets` |
+| Port flops within 40 um of their edge | all | 3 west beyond, worst 63.9 um; east and north within 7.8 um | aa2589d, `make check-targets` on the routed layout |
 | Mutants caught | 85% and 70% | passing both bars | aa2589d, runs/004 |
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | aa2589d |
 
