@@ -35,7 +35,7 @@ Floorplan and placement
 Synthesis's own estimate met the clock with 1 ps to spare. Global placement
 reported a worst slack of -33 ps at its last timing-driven iteration, and
 repair removed 1,384 buffers, inserted 886 and resized 22,890 cells (18,000
-of them Vt swaps) to reach +31.3 ps. The issue's bar for this stage is -47 ps
+of them Vt swaps) to reach +31.3 ps. The bar for this stage is -47 ps
 (5% of the period), so no RTL path had to be changed.
 
 The picture (doc/images/placed.png) shows the two macro bands, the dense
