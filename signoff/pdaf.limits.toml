@@ -79,3 +79,10 @@ max = 64
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 80
+
+# Outline fixed at RTL freeze: a die of 341.7 x 216.0 um, sized from the macro
+# and cell area at the starting utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+min = 73800
+max = 73820
