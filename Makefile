@@ -47,6 +47,20 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
 
+# ECO sources: copies of the frozen RTL and bench with the patches in eco/
+# applied in name order
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+		echo "eco: applying $$patch"; \
+		patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+
 # Everything CI runs on a landing
 ci: ci-signoff fourstate place equivalence check-layout scan-sim early
 
@@ -55,3 +69,6 @@ include tools/flow.mk
 include tools/eqcheck.mk
 include tools/fourstate.mk
 include tools/scan.mk
+-include tools/eco.mk
+-include tools/eco_sim.mk
+-include tools/views.mk
