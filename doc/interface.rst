@@ -162,6 +162,21 @@ A frame may need to wait for the line buffer when it starts while two older
 frames are still being processed, which only happens after a frame that was
 cut short. ``s_axis_tready`` is then 0 until the older frame finishes.
 
+Revised sensor part
+~~~~~~~~~~~~~~~~~~~
+
+The ECO build is for the sensor's revised part, which reads out the bottom
+photodiode pair exchanged on odd frame lines. On those lines bits [23:16] of
+``s_axis_tdata`` carry the bottom right photodiode and bits [31:24] the bottom
+left. Lines are counted from the frame start, so the line that begins with the
+``s_axis_tuser`` beat is line 0 and is even. The engine exchanges the two
+bytes back on every odd line before it stores them, so a frame from the
+revised part gives exactly the records that the same frame from the original
+part gives on the frozen design. The exchange is always on, and no port,
+register, timing budget or other behaviour changes. Note that the original
+part fed to the ECO build has its odd lines exchanged, which gives wrong
+shifts.
+
 Result output
 -------------
 

@@ -593,13 +593,65 @@ estimate and carries a 10% derate.
 ECO
 ---
 
-The revised sensor swaps the bottom photodiode pair (bits [23:16] and
-[31:24] of each lens) on odd frame lines. The fix is a 2-to-1 swap on the
-write data beside the staging register, selected by the frame line's parity.
-The first stored row is frame line Y0 - 4 and lands on a slot that is a
-multiple of 4, so the parity is the write slot's bit 0 XOR Y0's bit 0. Y0
-changes at the next frame's first beat, which can come before the previous
-frame's last word has reached the staging register, so the ECO forms the
-parity where the word is packed and carries it through the same registers as
-the word and its slot. The ECO is a script on the signed-off database with its
-RTL change as a patch in eco/. It is not built yet.
+The revised sensor part reads out the bottom photodiode pair exchanged on odd
+frame lines, so on those lines bits [23:16] of each lens carry BR and bits
+[31:24] carry BL. Frame line 0 is the line that starts with the
+``s_axis_tuser`` beat, and it is even. The ECO exchanges the two bytes back in
+the line SRAM write data, so that the revised part's frames give the same
+stored words and records as the original part's frames on the frozen design.
+The exchange is unconditional: it has no register bit and no port.
+
+The packer forms the parity from the line's own count, as
+``~start & line_count[0]``. At a frame's first beat ``line_count`` still holds
+the old frame's count, which is why ``start`` gates it. A word takes the parity
+of its last lens, so the gate matters only for a one-lens line 0 that is
+stored (Y0 = 4). The new register ``wr_odd`` in ``pdaf_in`` takes the parity
+in the same cycle as ``wr_slot`` and ``wr_addr`` and reaches ``pdaf_linebuf``
+with ``wr_valid`` and ``wr_data``. The write slot's bit 0 XOR Y0's bit 0
+gives the same parity, because a frame's first stored row is line Y0 - 4 and
+lands in a slot that is a multiple of 4 in a ring of 20, but it needs one more
+gate and Y0 would still have to travel with the word.
+
+The parity travels with the word because the next frame's settings load at
+its first beat. That can be the cycle in which the previous frame's last word
+enters the staging register, two cycles before the word is written into its
+macro, so a parity read from the frame registers at a later stage would be
+wrong for that word (review row S3).
+
+The swap is a 2-to-1 mux on each of the 64 bottom-pair bits ahead of
+``stage_data``, the one staging register from which all twenty slices load.
+There it takes 64 muxes, against 1,280 at the slices' ``ram_wdata``
+registers. It adds no cycle, so the read schedule and the record latency stay
+as frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Added logic
+     - Cells
+   * - Parity register ``u_in.wr_odd``
+     - 1
+   * - Parity gate
+     - 1
+   * - Swap muxes
+     - 64
+   * - Select inverters
+     - 2
+   * - Total
+     - 68
+
+Synthesis of the patched RTL keeps every register of the frozen netlist under
+its name and adds only ``u_in.wr_odd``. A fresh synthesis of the whole design
+also resizes and restructures cells elsewhere (59,973 cells against 59,499),
+so the ECO copies only the fan-in cones of ``u_in.wr_odd`` and of the 64
+changed ``stage_data`` bits into the routed database. The new flop is swapped
+to a scan flop and joins a chain like the others. The ECO's own targets allow
+at most 80 added and 4 removed cells: above the patch's 68 cells, that covers
+buffers on the two select nets, each of which drives 64 mux inputs about
+150 um from ``line_count``, and the repair of the new paths. Filler and tap
+cells are not counted.
+
+The ECO is a scripted stage on the signed-off routed database with its RTL
+and testbench changes as patches in eco/. It keeps the outline, the pins, the
+macro placement, every placed cell and the clock tree.
