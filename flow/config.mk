@@ -51,6 +51,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Hold the port flops in strips beside their pins from global placement on,
+# because the port paths leave about 300 ps inside the block
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
@@ -71,8 +74,13 @@ export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Bound the skew to the 30 ps that the port budgets allow around the mean
 # arrival, and aim the clock-pin slew at the slow corner at the 60 ps limit
-# that holds at the typical one
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+# that holds at the typical one. Build the tree from buffers of x4 and up:
+# in the first sign-off the latest 80 sinks, 35 ps behind the rest, sat
+# behind a BUFx2 level.
+CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60 \
+    -buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export OUTPUT_PORT_BUFFER = BUFx2_ASAP7_75t_L
 

@@ -214,6 +214,31 @@ dict for {rule names} $astray {
         [expr {double($low) / $micron}] [expr {double($high) / $micron}] [join [lrange $names 0 3] " "]]
 }
 
+# Port flops within 40 um of their pins, as x plus y from the flop's centre
+source [file join [file dirname [info script]] .. flow port_trace.tcl]
+set port_flop_limit 40.0
+foreach {pattern edge} $::port_flop_groups {
+    set count 0
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach inst [port_flops $bterm] {
+            incr count
+            set distance [port_flop_distance $inst $bterm $micron]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $port_flop_limit} {
+                miss [format "port flop %s lies %.1f um from the pin of %s" [$inst getName] $distance [$bterm getName]]
+            }
+        }
+    }
+    if {$count == 0} {
+        miss "no port flop found behind the $pattern ports"
+    }
+    puts [format "check_layout: %d port flops behind %s, farthest %.1f um from its pin" $count $pattern $farthest]
+}
+
 # Routing layers
 if {[setting MAX_ROUTING_LAYER] ne "M7"} {
     miss "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not M7"

@@ -10,10 +10,11 @@ set floorplan_utilization_high 56.0
 # SLVT share of the standard cells, in percent (requirements, Targets)
 set slvt_share_limit 25.0
 
-# Largest distance of a port flop from its core edge, in um. The input flops
-# and s_axis_tready stand at the west edge, the output flops at the east edge
-# and the register port under its north pins (plan, Floorplan), since the pixel
-# interface leaves about 300 ps inside the block (requirements, Known risks).
+# Largest distance of a port flop from its pin, in um, along x plus y. The
+# input flops and s_axis_tready stand at the west edge, the output flops at the
+# east edge and the register port under its north pins (plan, Floorplan),
+# since the pixel interface leaves about 300 ps inside the block (requirements,
+# Known risks).
 set port_flop_distance 40.0
 
 # Port groups: pattern, edge
@@ -182,9 +183,6 @@ proc one_input_cell {inst} {
     expr {$inputs == 1 && $outputs == 1}
 }
 
-proc is_flop {inst} {
-    regexp {^(SDF|DFF)} [[$inst getMaster] getName]
-}
 
 proc cell_pin {inst direction} {
     foreach iterm [$inst getITerms] {
@@ -195,64 +193,14 @@ proc cell_pin {inst direction} {
     return NULL
 }
 
-# Trace a port to its flops through buffers and inverters only: the port
-# buffer, the hold buffers that repair adds, and the inverter that the QN-only
-# scan flops need behind an output
-proc port_flops {bterm} {
-    set flops {}
-    set net [$bterm getNet]
-    set seen {}
-    if {[$bterm getIoType] eq "INPUT"} {
-        set nets [list $net]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            if {$net eq "NULL" || [dict exists $seen $net]} {
-                continue
-            }
-            dict set seen $net 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-                    lappend flops $inst
-                } elseif {[one_input_cell $inst]} {
-                    lappend nets [[cell_pin $inst out] getNet]
-                }
-            }
-        }
-    } else {
-        while {$net ne "NULL" && ![dict exists $seen $net]} {
-            dict set seen $net 1
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
-            if {$driver eq "NULL"} {
-                break
-            }
-            set inst [$driver getInst]
-            if {[is_flop $inst]} {
-                lappend flops $inst
-                break
-            }
-            if {![one_input_cell $inst]} {
-                break
-            }
-            set net [[cell_pin $inst in] getNet]
-        }
-    }
-    return [lsort -unique $flops]
-}
-
-# Distance of the port flops from their edge
+# Distance of each port flop from its own pin
+source [file join [file dirname [info script]] .. flow port_trace.tcl]
 foreach {pattern edge} $port_groups {
-    set flops {}
+    set flops 0
     set ports 0
     set untraced {}
+    set farthest 0.0
+    set beyond 0
     foreach bterm [$block getBTerms] {
         if {![string match $pattern [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
             continue
@@ -262,38 +210,28 @@ foreach {pattern edge} $port_groups {
         if {[llength $found] == 0} {
             lappend untraced [$bterm getName]
         }
-        lappend flops {*}$found
+        foreach inst $found {
+            incr flops
+            set distance [port_flop_distance $inst $bterm $micron]
+            if {$distance > $port_flop_distance} {
+                incr beyond
+                if {$beyond <= 10} {
+                    puts [format "check_targets: flop %s lies %.1f um from the pin of %s" [$inst getName] $distance [$bterm getName]]
+                }
+            }
+            set farthest [expr {max($farthest, $distance)}]
+        }
     }
-    set flops [lsort -unique $flops]
     if {[llength $untraced]} {
         puts "check_targets: $pattern ports that reach logic before any flop: [join $untraced { }]"
     }
-    if {[llength $flops] == 0} {
-        row "$pattern flops at the $edge edge" "within $port_flop_distance um" "no flop found from $ports ports" "FAIL"
+    if {$flops == 0} {
+        row "$pattern flops at their pins ($edge)" "within $port_flop_distance um" "no flop found from $ports ports" "FAIL"
         continue
     }
-    set farthest 0.0
-    set beyond 0
-    foreach inst $flops {
-        set box [$inst getBBox]
-        switch $edge {
-            west  {set distance [expr {([$box xMax] - [$core xMin]) / $micron}]}
-            east  {set distance [expr {([$core xMax] - [$box xMin]) / $micron}]}
-            north {set distance [expr {([$core yMax] - [$box yMin]) / $micron}]}
-        }
-        if {$distance > $port_flop_distance} {
-            incr beyond
-            if {$beyond <= 10} {
-                puts [format "check_targets: %s flop %s lies %.1f um from the %s edge" $pattern [$inst getName] $distance $edge]
-            }
-        }
-        if {$distance > $farthest} {
-            set farthest $distance
-        }
-    }
     set result [expr {$farthest <= $port_flop_distance ? "pass" : "FAIL"}]
-    row "$pattern flops at the $edge edge" "within $port_flop_distance um" \
-        [format "%d flops, farthest %.1f um, %d beyond" [llength $flops] $farthest $beyond] $result
+    row "$pattern flops at their pins ($edge)" "within $port_flop_distance um" \
+        [format "%d flops, farthest %.1f um, %d beyond" $flops $farthest $beyond] $result
 }
 
 # A clock's tree is built when its port drives only buffers or inverters
