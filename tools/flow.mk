@@ -39,7 +39,7 @@ FLOW_VARIABLES := RESULTS_DIR DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES 
 	DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR TIEHI_CELL_AND_PORT \
 	TIELO_CELL_AND_PORT SYNTH_KEEP_MODULES SYNTH_NETLIST_FILES LAYER_PARASITICS_FILE \
 	PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL \
-	POST_PDN_TCL PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL \
+	POST_PDN_TCL PRE_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL \
 	POST_DETAIL_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL \
 	POST_DETAIL_ROUTE_TCL POST_FINAL_REPORT_TCL
 ifneq ($(filter $(FLOW_GOALS),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
@@ -146,7 +146,8 @@ place: floorplan
 		$(FLOW_ORFS) do-3_1_place_gp_skip_io && $(call flow_def,3_1_place_gp_skip_io))
 	@$(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,$(ORFS_PRE_IO_PLACEMENT_TCL),\
 		$(FLOW_ORFS) do-3_2_place_iop && $(call flow_def,3_2_place_iop))
-	@$(call flow_step,3_3_place_gp,3_2_place_iop,$(ORFS_POST_GLOBAL_PLACE_TCL),\
+	@$(call flow_step,3_3_place_gp,3_2_place_iop,$(ORFS_PRE_GLOBAL_PLACE_TCL) \
+		$(FLOW_PROJECT)/flow/port_trace.tcl $(ORFS_POST_GLOBAL_PLACE_TCL),\
 		$(FLOW_ORFS) do-3_3_place_gp && $(call flow_def,3_3_place_gp))
 	@$(call flow_step,3_4_place_resized,3_3_place_gp,$(ORFS_POST_RESIZE_TCL),\
 		$(FLOW_ORFS) do-3_4_place_resized && $(call flow_def,3_4_place_resized))
