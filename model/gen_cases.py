@@ -629,6 +629,112 @@ def case_reset(h_range):
     return case
 
 
+# ECO cases
+
+def marked(image):
+    # Mark every lens for the bench's check of the words written to the line
+    # SRAMs: bit 0 of TL is the frame line's parity, BL lies in 64 to 127 and
+    # BR in 128 to 191, so an exchanged pair shows in bits 23:22 and 31:30
+    lines = np.arange(image.shape[0])[:, None]
+    image = image.copy()
+    image[..., 0] = image[..., 0] & 0xFE | lines & 1
+    image[..., 2] = 64 + image[..., 2] // 4
+    image[..., 3] = 128 + image[..., 3] // 4
+    return image
+
+
+def eco_window(h_range, y0, by):
+    # Narrow frames whose window ends on the frame's last line
+    x0 = ceil4(h_range)
+    return geometry(96, y0 + 8 * by + 4, x0, y0, (96 - x0 - h_range) // 16, by)
+
+
+def case_parity(h_range):
+    case = Case()
+    stream = case.stream
+    random = np.random.RandomState(1101)
+
+    def rows(settings):
+        image, _, _ = textured_frame(random, settings, h_range)
+        return lens_words(marked(image))
+
+    # Back-to-back frames at Y0 4, 5, 4, 6, 7, 5, 4, each committed in the
+    # middle of the one before. The last one follows a frame of 17 lines and
+    # its line 0 is a single lens, stored in a word of its own while the line
+    # count still holds 17.
+    windows = [eco_window(h_range, y0, by) for y0, by in ((4, 1), (5, 1), (4, 1), (6, 2), (7, 2), (5, 1), (4, 2))]
+    stream.commit(windows[0])
+    for number, settings in enumerate(windows):
+        lines = rows(settings)
+        if number == len(windows) - 1:
+            lines[0] = lines[0][:1]
+        stream.frame(lines[:6])
+        if number + 1 < len(windows):
+            stream.commit(windows[number + 1])
+        stream.frame(lines[6:], first=False)
+    bx = windows[0].bx
+
+    # Frame line 19 ends at lens 60, so only block row 1 reads a short line
+    settings = eco_window(h_range, 5, 2)
+    stream.commit(settings)
+    lines = rows(settings)
+    lines[19] = lines[19][:61]
+    stream.frame(lines)
+
+    # Cut by a frame start inside line 17, the next frame at Y0 = 4
+    lines = rows(settings)
+    stream.frame(lines[:8])
+    stream.commit(eco_window(h_range, 4, 2))
+    stream.frame(lines[8:17], first=False)
+    stream.line(lines[17][:40], last=False)
+    stream.frame(rows(eco_window(h_range, 4, 2)))
+
+    # Cut by clearing ENABLE after 21 lines, then a frame at Y0 = 7
+    stream.frame(rows(eco_window(h_range, 4, 2))[:21])
+    stream.write(model.CTRL, 0)
+    stream.segment()
+    stream.read(model.STATUS)
+    stream.write(model.STATUS, 0xF)
+    stream.commit(eco_window(h_range, 7, 1))
+    stream.read(model.STATUS)
+    stream.frame(rows(eco_window(h_range, 7, 1)))
+    stream.finish()
+
+    expect_layout(case, [(1, bx, False)] * 3 + [(2, bx, False)] * 2 + [(1, bx, False)] + [(2, bx, False)] * 2
+                  + [(1, bx, True), (2, bx, False), (1, bx, True), (1, bx, False)])
+    case.expect("INVALID on block row 0 after the one-lens line and block row 1 after the short line",
+                lambda engine: [b["by"] for b in engine.trace if b.get("invalid")] == [0] * bx + [1] * bx)
+    return case
+
+
+def case_reset_frame(h_range):
+    case = Case()
+    stream = case.stream
+    random = np.random.RandomState(1102)
+    windows = [eco_window(h_range, y0, by) for y0, by in ((5, 2), (7, 1), (4, 2), (6, 1))]
+    for number, settings in enumerate(windows):
+        stream.write(model.CTRL, 0)
+        stream.write(model.STATUS, 0xF)
+        stream.commit(settings)
+        stream.read(model.STATUS)
+        image, _, _ = textured_frame(random, settings, h_range)
+        stream.frame(lens_words(marked(image)))
+        if number < len(windows) - 1:
+            stream.segment()
+    stream.finish()
+    expect_layout(case, [(settings.by, settings.bx, False) for settings in windows])
+    case.expect("four segments", lambda engine: sum(e[0] == "marker" for e in engine.output) == 3)
+    return case
+
+
+# Cases whose base stream is written for the ECO alone, and whether the
+# bench also feeds them to the ECO from the original part
+ECO_CASES = {
+    "parity": (case_parity, True),
+    "reset_frame": (case_reset_frame, False),
+}
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -678,17 +784,20 @@ def main():
     args = parser.parse_args()
     if not 6 <= args.h_range <= 12:
         parser.error("H_RANGE must be 6 to 12")
-    unknown = set(args.cases) - set(CASES)
+    unknown = set(args.cases) - set(CASES) - set(ECO_CASES)
     if unknown:
-        parser.error(f"unknown case {', '.join(sorted(unknown))}; the cases are {', '.join(CASES)}")
+        parser.error(f"unknown case {', '.join(sorted(unknown))}; the cases are"
+                     f" {', '.join(list(CASES) + list(ECO_CASES))}")
 
     out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
+    eco_out = out / "eco"
+    eco_out.mkdir(parents=True, exist_ok=True)
     failures = 0
     total_beats = 0
-    for name in args.cases or CASES:
+    for name in args.cases or list(CASES) + list(ECO_CASES):
         print(f"case {name}, H_RANGE {args.h_range}")
-        case = CASES[name](args.h_range)
+        own_base = name in ECO_CASES
+        case = ECO_CASES[name][0](args.h_range) if own_base else CASES[name](args.h_range)
         engine = model.Engine(args.h_range)
         try:
             commands = engine.execute(case.stream.commands)
@@ -696,16 +805,48 @@ def main():
             print(f"  FAIL {error}")
             failures += 1
             continue
-        (out / f"{name}.stim.hex").write_text(model.stim_text(name, args.h_range, commands))
-        (out / f"{name}.exp.hex").write_text(model.exp_text(name, args.h_range, engine.output))
+        if own_base:
+            (eco_out / f"{name}.stim.hex").write_text(model.stim_text(name, args.h_range, commands))
+        else:
+            (out / f"{name}.stim.hex").write_text(model.stim_text(name, args.h_range, commands))
+            (out / f"{name}.exp.hex").write_text(model.exp_text(name, args.h_range, engine.output))
         summarize(case, engine)
         for text, test in case.expectations:
             passed = test(engine)
             failures += not passed
             print(f"  {'ok  ' if passed else 'FAIL'} {text}")
+        failures += write_eco_case(eco_out, name, args.h_range, commands, engine,
+                                   own_base and ECO_CASES[name][1])
         total_beats += case.stream.beats
     print(f"{total_beats} beats in all, {failures} failures")
     return 1 if failures else 0
+
+
+def write_eco_case(folder, name, h_range, commands, engine, original_run):
+    # Revised part's beats over the base stream, and the records the ECO must give for them
+    base_name = f"{name}.stim.hex" if (folder / f"{name}.stim.hex").exists() else f"../{name}.stim.hex"
+    revised = model.revised_part(commands)
+    eco = model.Engine(h_range, model.ECO_LINES)
+    eco.execute(revised)
+    (folder / f"{name}.revised.hex").write_text(model.overlay_text(name, h_range, commands, revised, base_name))
+    (folder / f"{name}.exp.hex").write_text(model.exp_text(name, h_range, eco.output, model.ECO_REVISED_SOURCE))
+    changed = sum(old != new for old, new in zip(commands, revised))
+    same = eco.output == engine.output
+    print(f"  ECO: {changed} beats exchanged in the revised part")
+    print(f"  {'ok  ' if same else 'FAIL'} ECO on the revised part gives the original part's records")
+    failures = not same
+
+    # Original part fed to the ECO
+    if original_run:
+        swapped = model.Engine(h_range, model.ECO_LINES)
+        swapped.execute(commands)
+        (folder / f"{name}.original.exp.hex").write_text(
+            model.exp_text(name, h_range, swapped.output, model.ECO_ORIGINAL_SOURCE))
+        differ = sum(a != b for a, b in zip(records(swapped), records(engine)))
+        print(f"  ECO on the original part: {differ} of {len(records(engine))} records differ from the"
+              " original part's")
+        failures += differ == 0
+    return failures
 
 
 if __name__ == "__main__":
