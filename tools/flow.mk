@@ -33,7 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 # Read the ORFS settings that the steps need, afresh on each call that builds
-FLOW_GOALS := synth floorplan place picture all early eqcheck check-layout ci do-gatesyn \
+FLOW_GOALS := synth floorplan place picture picture-routed all early eqcheck check-layout ci do-gatesyn \
 	cts grt route final gds signoff
 FLOW_VARIABLES := RESULTS_DIR DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES \
 	DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR TIEHI_CELL_AND_PORT \
@@ -164,6 +164,18 @@ picture: place
 		TECH_LEF=$(ORFS_TECH_LEF) LEF_FILES="$(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
 		$(OPENROAD) -exit $(FLOW_PROJECT)/flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		&& test -s $(PICTURE))
+
+# Picture of the routed layout, cells coloured by unit
+ROUTED_PICTURE ?= $(REPORTS_DIR)/6_final.png
+
+.PHONY: picture-routed
+picture-routed: final
+	@$(call flow_step,picture_routed,6_report,$(FLOW_PROJECT)/flow/picture.tcl,\
+		rm -f $(ROUTED_PICTURE) && QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/6_final.def \
+		PICTURE=$(ROUTED_PICTURE) PICTURE_UNITS=1 \
+		TECH_LEF=$(ORFS_TECH_LEF) LEF_FILES="$(ORFS_SC_LEF) $(ORFS_ADDITIONAL_LEFS)" \
+		$(OPENROAD) -exit $(FLOW_PROJECT)/flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+		&& test -s $(ROUTED_PICTURE) && grep -e '^picture:' -e '^|' $(LOG_DIR)/picture_routed.log)
 
 # Clock tree, with setup and hold repair against the built tree
 FLOW_CLOCK_TREE_INPUTS = $(ORFS_PRE_CTS_TCL) $(ORFS_POST_CTS_TCL) \
