@@ -41,8 +41,10 @@ check-targets:
 
 # Layout to GDS, the whole sign-off, then the project's own checks on the
 # final layout; a miss of any of them fails the target
+SIGNOFF_ARGS ?=
+
 signoff: gds
-	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES)
+	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1

@@ -523,7 +523,7 @@ and south. The floorplan script computes these figures from the netlist on
 every run.
 
 The RTL is frozen from the commit that the README names. The outline at
-freeze is a die of 341.8 x 216.0 um with a core of 337.4 x 211.7 um (2.16 um
+freeze is a die of 341.7 x 216.0 um with a core of 337.4 x 211.7 um (2.16 um
 core margin), and it stays fixed for the ECO.
 
 .. list-table::
@@ -536,13 +536,35 @@ core margin), and it stays fixed for the ECO.
      - Ten macros flush with the core edge (residue classes 2 and 3)
    * - north band, 84 um
      - Ten macros flush with the core edge (residue classes 0 and 1)
-   * - centre band
-     - Rotation, correlator, write staging, sequencer
-   * - west region
-     - Input flops and ``s_axis_tready`` at the edge, packer, slot claims
-   * - east region
-     - Tensor beside the correlator's east end, solve, formatter and output
-       flops at the edge, register file under its pins
+   * - centre band, west to east
+     - Packer and slot claims, correlator lanes, tensor, solve, with the
+       rotation muxes and the write staging at the mouths of the channels
+   * - channels between macro pairs
+     - Slices, the macros' hold buffers and the write-data fan-out
+   * - west region, 45 um
+     - Input flops and ``s_axis_tready``'s flop in a strip at the pins
+   * - east region, 45 um
+     - Formatter and output flops at the pins, register file and port
+       under their north pins
+
+The units lie in the centre band in the order of the data flow, because each
+connects only to its neighbours in the band and to the macro channels. The
+packer sits at the band's west end, where its 128-bit write data reaches the
+staging register and the channels, rather than in the west region, which
+would lengthen that bus by about 40 um for no gain on any named path. The
+west region therefore holds only the port strip, and both side regions are
+mostly empty. Their area comes from the starting utilization of 53%, which
+fixed the outline at freeze. The routed picture in the README shows the
+units in colour.
+
+Each port group's flops are held from global placement on in a strip 20 um
+deep along their edge, spanning their pins with 10 um to spare each side.
+These are the flops right behind the ports (through buffers and inverters
+only) and, for ``s_axis_tvalid`` and ``m_axis_tready``, the gate that they
+meet first with the flops that it feeds. Every port flop must lie within
+40 um of its pin, counted as x plus y from the pin to the flop's centre. The
+layout check fails a placed design that misses this, and the own targets
+check repeats it on the routed design.
 
 In each band the macros stand in five mirrored pairs (MY then R0) with their
 pins facing a shared channel of about 16 um, and the pairs abut back to back.
