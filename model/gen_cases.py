@@ -727,11 +727,41 @@ def case_reset_frame(h_range):
     return case
 
 
+def case_threshold(h_range):
+    # K = 4 and P = 0 put the edge test of most textured blocks between K and
+    # K + 1, so that one bit of the K or P that a frame descriptor holds
+    # changes their records. Two frames fill both descriptor entries.
+    case = Case()
+    random = np.random.RandomState(1103)
+    settings = dataclasses.replace(eco_window(h_range, 4, 2), k=4, p=0)
+    frames = [lens_words(marked(textured_frame(random, settings, h_range)[0])) for _ in range(2)]
+
+    def stream_of(variant):
+        stream = Stream()
+        stream.commit(variant)
+        for rows in frames:
+            stream.frame(rows)
+        stream.finish()
+        return stream
+
+    case.stream = stream_of(settings)
+    expect_layout(case, [(2, settings.bx, False)] * 2)
+    for variant in (dataclasses.replace(settings, k=5), dataclasses.replace(settings, p=1)):
+        engine = model.Engine(h_range)
+        engine.execute(stream_of(variant).commands)
+        case.expect(f"K = {variant.k} and P = {variant.p} change records of both frames",
+                    lambda own, other=engine: all(
+                        [b["word"] for b in blocks_of(own, frame).values()]
+                        != [b["word"] for b in blocks_of(other, frame).values()] for frame in (0, 1)))
+    return case
+
+
 # Cases whose base stream is written for the ECO alone, and whether the
 # bench also feeds them to the ECO from the original part
 ECO_CASES = {
     "parity": (case_parity, True),
     "reset_frame": (case_reset_frame, False),
+    "threshold": (case_threshold, False),
 }
 
 
