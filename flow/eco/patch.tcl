@@ -329,10 +329,11 @@ proc has_loads {net} {
     return 0
 }
 
-set work [lsort -unique $freed]
+set work [lsort -unique [lmap net $freed {$net getName}]]
 while {[llength $work]} {
-    set work [lassign $work net]
-    if {[$net isSpecial] || [has_loads $net]} {
+    set work [lassign $work name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} {
         continue
     }
     set driver [db_driver $net]
@@ -358,7 +359,7 @@ while {[llength $work]} {
             }
             dict set rewired [$other getName] 1
             if {[$iterm isInputSignal]} {
-                lappend work $other
+                lappend work [$other getName]
             } else {
                 lappend outputs $other
             }
