@@ -78,7 +78,8 @@ foreach inst $removed_cuts {
 
 # Index the nets of the layout by value, so that the patch reuses logic
 # that the layout already has. Buffered copies are left out, and so are
-# values that few patterns tell apart.
+# values that few patterns tell apart. An equal value is no proof of an
+# equal function: the equivalence check of the final netlist gives that.
 set by_value [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
