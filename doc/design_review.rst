@@ -67,8 +67,10 @@ the README, where "passes" means that the named run or check passed there.
      - serious
      - The ECO's select is the frame line's parity, formed from the write
        slot's bit 0 and Y0's bit 0 where the word is packed (see S3).
-     - ECO bench at even and odd Y0. The ECO is not built yet.
-     - open
+     - ECO bench runs ``settings``, ``parity,original`` and
+       ``reset_frame`` at even and odd Y0, with the write check on every
+       stored word
+     - passes on the ECO's RTL (eco/README.rst)
    * - R6
      - The kit's macro model ORs a write into the old word. With BY = 2,
        slots are reused and hold the OR of two rows, so every record of a
@@ -96,8 +98,8 @@ the README, where "passes" means that the named run or check passed there.
      - One mesh of M5 to M9 straps over the whole core, macro bands
        included, with M5 to M6 vias over every macro and M7 straps about
        11 um apart.
-     - Sign-off IR drop on each rail (runs/003 and runs/004)
-     - passes, 0.73% drop
+     - Sign-off IR drop on each rail (runs/003 to runs/005)
+     - passes, 0.91% drop (runs/005)
    * - R9
      - A binary minimum search over 17 lanes needs five compare levels, but
        only two fit in a cycle at the slow corner.
@@ -119,8 +121,8 @@ the README, where "passes" means that the named run or check passed there.
        adding 5 mW on top would count 8 mW per macro.
      - minor
      - Macro clocks are never gated, and the limits add 2.1 mW per macro.
-     - Sign-off power on the workload's activity (runs/003 and runs/004)
-     - 110.5 mW in all
+     - Sign-off power on the workload's activity (runs/003 to runs/005)
+     - 110.7 mW in all (runs/005)
    * - R12
      - The slot margin at W = 1,024 was first quoted as 40 cycles at
        H_RANGE = 8.
@@ -154,10 +156,10 @@ the README, where "passes" means that the named run or check passed there.
      - serious
      - The ECO forms the parity where the word is packed and carries it with
        the word and its slot (plan, ECO).
-     - ECO bench with back-to-back frames whose Y0 differs by one. The
-       frozen design's ``settings`` run has that pair of frames without
-       the swap. The ECO is not built yet.
-     - open
+     - ECO bench run ``parity,original``: back-to-back frames whose Y0
+       goes from 4 to 5, the window ending on the frame's last line, with
+       the write check on every stored word
+     - passes on the ECO's RTL (eco/README.rst)
    * - S4
      - A frame cut after 30 stored rows has already sent records with
        tlast = 0, and no later record of it carries tlast, so two frames

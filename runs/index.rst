@@ -53,3 +53,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,765
+   * - 005
+     - sign-off, GDS, from a clean checkout
+     - b47233a
+     - +19.0
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 10,923
