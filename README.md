@@ -11,53 +11,56 @@ block clocked at 1.06 GHz (943 ps), with a register port on a 200 MHz control
 clock. The specification is [doc/plan.rst](doc/plan.rst), and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout: ten SRAMs in each of the north and south bands, logic in the centre band and the channels](doc/images/placed.png)
+![Routed layout of runs/005, cells coloured by unit: pixels enter at the west edge, the input, correlation, tensor, solve and formatter follow each other along the centre band between the two SRAM bands, and records leave at the east edge](doc/images/routed.png)
 
-The picture is the placed design of [runs/002](runs/002-first-placement.rst), drawn by `make picture`.
+The picture is the routed layout of [runs/005](runs/005-port-flops-and-clock-tree.rst), fill hidden, drawn by `make picture-routed`. Units: input orchid, line buffer slices blue, rotation lime, sequencer yellow-green, correlation gold, tensor orange, solve crimson, formatter green, registers and port cyan, clock and repair buffers violet.
 
 ## Status
 
 The RTL is frozen from commit aa2589d, at H_RANGE = 6, with a die of
-341.8 x 216.0 um (core 337.4 x 211.7 um). The layout of that commit is routed
-and streamed to GDS, and the sign-off command gives SIGNOFF PASS on it
-([runs/004](runs/004-second-signoff.rst)). The block is **not signed off**:
-one target of the project's own checks, the distance of the port flops from
-their edges, is missed and stands in `signoff/pending`.
+341.7 x 216.0 um (core 337.4 x 211.7 um). `pdaf` is **signed off**: a clean
+checkout of commit b47233a, built with `make signoff`, gives SIGNOFF PASS
+with the die-area goal, and the scan shift simulation, the four-state
+simulation, the targets check and the layout check all pass on that layout
+([runs/005](runs/005-port-flops-and-clock-tree.rst)). `signoff/pending` is
+empty.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained input, `lens_per_kcycle` | at least 1000 | 1000 | aa2589d, runs/004 |
-| Block period, `block_period_cycles` | at most 64 | 64 | aa2589d, runs/004 |
-| Record latency, `record_latency_cycles` | at most 80 | 75 | aa2589d, runs/004 |
-| Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,479 at H_RANGE 6 | aa2589d, runs/004; choice in [runs/001](runs/001-first-synthesis.rst) |
-| Starting utilization | 53% | 52.8% at the floorplan, 54.8% routed | aa2589d, runs/004 |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +22.7 ps (`func`), +273 ps (`shift`) | aa2589d, runs/004 |
-| Hold slack, SS and FF | at least 0 | +15.0 ps (FF), +32.3 ps (SS) | aa2589d, runs/004 |
-| Clock skew, insertion delay (SS) | reported | 61.8 ps, 383 ps | aa2589d, runs/004 |
-| Clock-pin slew at typical | at most 60 ps | 38.1 ps | aa2589d, runs/004 |
-| SLVT share | at most 25% of cells | 6.7% | aa2589d, runs/004 |
-| Static IR drop | 3% per rail | 0.73% | aa2589d, runs/004 |
-| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.5 mW | aa2589d, runs/004 |
-| Router violations, DRC beyond stock, LVS | clean | 0, 0, pass | aa2589d, runs/004 |
-| Signal layers | M1 to M7 | M1 to M7 | aa2589d, runs/004 |
-| Scan chains flushed | 16 of 16 | 16 of 16 on the routed netlist | aa2589d, `make scan-sim` |
-| No unknown control output after reset | none | none | aa2589d, `make fourstate` |
-| Port flops within 40 um of their edge | all | 3 west beyond, worst 63.9 um; east and north within 7.8 um | aa2589d, `make check-targets` on the routed layout |
-| Mutants caught | 85% and 70% | passing both bars | aa2589d, runs/004 |
-| Coverage | 90% lines and branches | 100% lines, 98.9% branches | aa2589d |
+| Sustained input, `lens_per_kcycle` | at least 1000 | 1000 | b47233a, runs/005 |
+| Block period, `block_period_cycles` | at most 64 | 64 | b47233a, runs/005 |
+| Record latency, `record_latency_cycles` | at most 80 | 75 | b47233a, runs/005 |
+| Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,479 at H_RANGE 6 | b47233a, runs/005; choice in [runs/001](runs/001-first-synthesis.rst) |
+| Die area (outline at freeze) | 73,800 to 73,820 um2 | 73,810 um2 | b47233a, runs/005 |
+| Starting utilization | 53% | 52.8% at the floorplan, 54.6% routed | b47233a, runs/005 |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +19.0 ps (`func`), +274.9 ps (`shift`) | b47233a, runs/005 |
+| Hold slack, SS and FF | at least 0 | +16.4 ps (FF), +40.1 ps (SS) | b47233a, runs/005 |
+| Clock skew, insertion delay (SS) | reported | 36.7 ps, 359 ps | b47233a, runs/005 |
+| Port skew | reported | 19.8 ps | b47233a, runs/005 |
+| Clock-pin slew at typical | at most 60 ps | 39.6 ps | b47233a, runs/005 |
+| SLVT share | at most 25% of cells | 5.9% | b47233a, runs/005 |
+| Static IR drop | 3% per rail | 0.91% | b47233a, runs/005 |
+| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.7 mW | b47233a, runs/005 |
+| Router violations, DRC beyond stock, LVS | clean | 0, 0, pass | b47233a, runs/005 |
+| Signal layers | M1 to M7 | M1 to M7 | b47233a, runs/005 |
+| Scan chains flushed | 16 of 16 | 16 of 16 on the routed netlist | b47233a, runs/005 |
+| No unknown control output after reset | none | none | b47233a, runs/005 |
+| Port flops within 40 um of their pins | all | west 23.9, east 35.5, north 31.4 um | b47233a, runs/005 |
+| Mutants caught | 85% and 70% | 93.3%, 100% (control) | b47233a, runs/005 |
+| Coverage | 90% lines and branches | passing | b47233a, runs/005 |
 
 Timing of the line SRAMs rests on their typical-only view with a 10% derate,
 so those paths are estimates.
 
-What is closed: the specification, review table and integration notes, the
-reference model, the RTL of every unit, the testbench with all twelve runs
-passing on the RTL and both netlists, mutants and coverage, the floorplan,
-power grid, scan, clock tree with the SRAMs' early branch, routing, GDS and a
-passing sign-off run.
+What is closed: the specification, review table, reference model, RTL,
+testbench, mutants and coverage, floorplan with port strips, power grid,
+scan, clock tree, routing, GDS and the whole sign-off of `pdaf` with the
+project's own checks; the ECO's RTL patch and its testbench (passing on the
+patched RTL); the hand-off views of `pdaf` (`make views`, own check
+`make check-views`).
 
-What is open: the port flops' distance from their edges; the ECO
-(R5 and S3 of [doc/design_review.rst](doc/design_review.rst)) and its
-sign-off configuration; Liberty and SPEF hand-off views.
+What is open: the ECO's layout stage and the sign-off of `pdaf_eco`; the
+release.
 
 ## Building
 
@@ -81,6 +84,9 @@ that results survive a fresh clone:
 | `make floorplan` | Outline, macros, taps and power grid |
 | `make place` | Global placement, scan stitch, repair and detailed placement |
 | `make picture` | The placed layout as a PNG |
+| `make picture-routed` | The routed layout, cells coloured by unit |
+| `make views` | Hand-off views of both designs into `build/views/` |
+| `make check-views` | Own check of the views against each other and the routed netlist |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make check-layout` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed DEF |
