@@ -1,112 +1,458 @@
-Tangerine-PDAF integration notes
+Tangerine-PDAF integration guide
 ================================
 
-Tangerine-PDAF is delivered as one hard block for the ISP, placed three times
-in the SoC (one instance per rear camera). This page gives what you need to
-place, connect and time an instance. The ports and registers are specified in
-doc/interface.rst, and the design in doc/plan.rst.
+Tangerine-PDAF is delivered as one hard block, the cell ``pdaf``: a flat
+ASAP7 macro of 341.712 x 216.000 um that contains 20 line SRAMs and runs at
+1.06 GHz. The SoC carries three instances, one for each rear camera. Lens
+data from the ISP front end enters at the west edge, one 64-bit record per
+block leaves at the east edge towards the AF statistics writer, and the
+register port, clocks, resets and scan ports are on the north edge. This
+guide gives what you need to place, connect, power and time an instance. The
+ports and registers are specified in the interface specification, and the
+design behind them in the plan.
 
-Placement and outline
----------------------
+Hand-off views
+--------------
 
-The block is a rectangle of about 1.6:1 with the wide side north and south.
-The outline at the current commit is 341.8 x 216.0 um (core 337.4 x
-211.7 um). It becomes fixed at RTL freeze and is given in the README's status
-table from then on.
+``make views`` writes the views of the frozen design to
+``build/views/pdaf/`` and, once the ECO's routed database exists, those of
+the ECO to ``build/views/pdaf_eco/``. The small text views are committed in
+``views/pdaf/`` and ``views/pdaf_eco/``. The GDS, both netlists and the
+parasitics are large and are built, never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 50 20
+
+   * - File
+     - Contents
+     - Committed
+   * - ``pdaf.lef``
+     - Abstract with outline, signal pins, supply pins and obstructions
+     - yes
+   * - ``pdaf_ss.lib``, ``pdaf_tt.lib``, ``pdaf_ff.lib``
+     - Timing model of the functional mode, one per corner
+     - yes
+   * - ``pdaf_func.sdc``, ``pdaf_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+     - yes
+   * - ``pdaf_pins.csv``
+     - Pin order with name, direction, edge, layer, centre and place along
+       the edge
+     - yes
+   * - ``pdaf.gds``
+     - Layout with the standard cells, where each SRAM is an empty cell
+     - no
+   * - ``pdaf.v``
+     - Netlist for timing and simulation, without supplies
+     - no
+   * - ``pdaf_pg.v``
+     - Netlist for LVS, with every cell and its ``VDD`` and ``VSS``
+       connections
+     - no
+   * - ``pdaf_ss.spef``, ``pdaf_tt.spef``, ``pdaf_ff.spef``
+     - Parasitics of the routed block (identical, because the kit has one
+       set of extraction rules)
+     - no
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+To rebuild the views from a checkout, run:
+
+.. code-block:: sh
+
+   make gds            # routed frozen design
+   make eco            # routed ECO, if you need its views
+   make views          # both sets into build/views/
+   make views-update   # copy the text views into views/
+   make check-views    # models against the abstract, netlist and SPEF
+
+The hand-off views guide describes how each view is made and what the views
+leave out. Note in particular that no timing model of the scan shift mode is
+written, and that the LEF carries no antenna data.
+
+Outline and orientation
+-----------------------
+
+The die is 341.712 x 216.000 um, and the core is 337.4 x 211.7 um, inset
+2.16 um on each side. The outline was fixed at RTL freeze and the ECO keeps
+it, so one reserved area fits both builds.
+
+The instance must keep its M9 supply straps running north to south, which is
+the preferred direction of M9 in the kit. Only R0, MX, MY and R180 do that.
+A rotation by 90 degrees would turn the straps across M9's direction and put
+the M4 side pins on the north and south edges. The pixel input must face the
+front end, which lies to the west of the block in the ISP, and the result
+output must face the AF statistics writer to the east. That leaves R0, and
+MX where the register, clock and scan pins are better reached from the
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 26 30
+
+   * - Orientation
+     - Pixel input
+     - Result output
+     - Register, clock, reset and scan pins
+     - Use
+   * - R0
+     - west
+     - east
+     - north
+     - yes
+   * - MX
+     - west
+     - east
+     - south
+     - yes
+   * - MY
+     - east
+     - west
+     - north
+     - only for an instance whose front end lies to its east
+   * - R180
+     - east
+     - west
+     - south
+     - only for an instance whose front end lies to its east
+
+The abstract has no SYMMETRY statement, so set the orientation of each
+instance explicitly in your floorplan. Inside the block the 20 SRAMs stand
+in R0 and MY. A flip of the whole block carries them with it, which the
+kit's SRAM abstract allows.
+
+Pins
+----
+
+Every signal pin is on the die edge. The table gives the pins by edge in R0,
+with positions in um from the block's origin. ``views/pdaf/pdaf_pins.csv``
+lists each pin with its centre and its place along the edge, counted from
+the south on the west and east edges and from the west on the north edge.
+Within a group the pins follow name order, not bit order, so take the order
+from that file rather than from the bus index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
 
    * - Edge
+     - Layer
      - Pins
-   * - west, middle
-     - ``s_axis_*`` from the ISP front end
-   * - east, middle
-     - ``m_axis_*`` to the AF statistics writer, which should sit beside
-       the east edge
-   * - north, over the east region
-     - ``reg_*``, ``ctl_clk``, ``ctl_rst_n``
+     - Position
+   * - west
+     - M4
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``, ``s_axis_tready``
+     - y = 126.444 to 129.804
+   * - east
+     - M4
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - y = 123.468 to 129.804
    * - north, over the west region
-     - ``scan_*``
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - x = 2.220 to 47.244
    * - north, over the middle channel
+     - M5
      - ``clk``, ``rst_n``
+     - x = 171.180 and 178.764
+   * - north, over the east region
+     - M5
+     - ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
+       ``reg_ack``
+     - x = 294.540 to 301.452, and ``reg_wdata[31:28]`` at 338.604 to
+       339.468
 
-Signals use M1 to M7 only. M8 and M9 carry the block's power straps, and
-the supply pins are on M9. Join the SoC's M9 straps to them. The block's
-static IR drop budget is 3% per rail, its own share of the SoC's budget.
+Bits 31 to 28 of the registers ignore writes, so ``reg_wdata[31:28]`` have
+no load inside the block and were placed apart at the north-east corner. You
+must still drive them.
 
-Clocks and resets
------------------
+Supplies and routing over the block
+-----------------------------------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps. Each rail has 31
+straps, 1.6 um wide, from y = 2.151 to 213.849 um and 10.8 um apart, with
+``VDD`` 5.4 um east of each ``VSS``. The top must land its M9 straps on
+these pins, and only there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 22 39 39
+
+   * - Orientation
+     - First strap from the west edge
+     - Centre of that strap
+   * - R0, MX
+     - ``VSS``
+     - 7.560 um, then ``VDD`` at 12.960 um
+   * - MY, R180
+     - ``VDD``
+     - 4.752 um, then ``VSS`` at 10.152 um
+
+The strap pattern of a mirrored instance is offset by 2.592 um against that
+of an unmirrored one, which matters if you run one strap grid across
+instances of both kinds.
+
+The block's share of the static IR drop is 3% per rail. Your drop down to
+the M9 straps adds to it and must fit in the rest of the SoC's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (runs/005)
+     - Value
+   * - Static IR drop, worst rail, at TT
+     - 0.91% (6.4 mV), an estimate
+   * - Power on the sustained workload at TT
+     - 110.7 mW, an estimate
+   * - Power assumed for each line SRAM
+     - 5 mW, an estimate
+
+The drop and the power are estimates because the power of the SRAM is an
+assumed value. The drop was computed with all 31 ``VDD`` and 31 ``VSS`` pin
+shapes held at an ideal supply, so you must connect and feed every strap.
+
+The abstract blocks M1 to M8 over the whole outline. M1 to M7 carry the
+block's signals and M8 its power straps. M8 and M9 carry power only, so
+the top routes no signal over the block on any layer. M9 is left open in the
+abstract for your straps, which means your router will not keep signals off
+it by itself. Add a signal routing blockage on M9 over each instance.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
 
    * - Clock
      - Period
      - Notes
    * - ``clk``
      - 943 ps
-     - Core clock. The block's own tree starts at the pin.
+     - Core clock (1.06 GHz). The block's clock tree starts at the pin.
    * - ``ctl_clk``
      - 5 ns
-     - ISP control clock, asynchronous to ``clk``.
+     - ISP control clock (200 MHz), asynchronous to ``clk``.
 
-In scan shift both clocks run at 10 ns with ``scan_en`` at 1. Each reset pin
-is asynchronous at the pin and has its own synchronizer inside, so you can
-drive it from any domain. The minimum lengths are 16 ``clk`` cycles for
-``rst_n`` and 4 ``ctl_clk`` cycles for ``ctl_rst_n`` (doc/interface.rst,
-Resets).
-
-Port timing
------------
-
-The block was closed against these budgets, counted from the mean clock
-arrival at the block's registers. Your top-level routes must stay within the
-remainder of the period.
+The insertion delay below is the mean clock arrival at the block's registers,
+counted from the clock pin. The timing models carry the insertion delay as
+minimum and maximum clock tree path arcs, which your clock tree builder can
+balance against.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 25 30
+   :widths: 52 16 16 16
+
+   * - Figure (runs/005)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay
+     - 359 ps
+     - 261 ps
+     - 205 ps
+   * - ``ctl_clk`` insertion delay
+     - 97 ps
+     - 70 ps
+     - 54 ps
+   * - ``clk`` skew between registers
+     - 36.7 ps
+     -
+     -
+   * - Largest offset of a ``clk`` port register from the mean arrival
+     - 19.8 ps
+     -
+     -
+
+None of these figures rests on the SRAM's timing view, which is typical
+only. Paths that touch an SRAM are estimates inside the block, but no port
+path passes through one.
+
+Port budgets
+------------
+
+The block was closed against the budgets below, with each input driven by
+a ``BUFx2_ASAP7_75t_L`` and each output loaded with 5 fF. The minimum input
+and output delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 24 26
 
    * - Ports
      - Clock
-     - Outside delay
-     - Time left inside the block
-   * - ``s_axis_*`` in and out
+     - Input and output delay
+     - Left inside the block
+   * - ``s_axis_*``
      - ``clk``
      - 613 ps
-     - 330 ps less uncertainty
-   * - ``m_axis_*`` in and out
+     - 330 ps
+   * - ``m_axis_*``
      - ``clk``
      - 424 ps
-     - 519 ps less uncertainty
-   * - ``reg_*`` in and out
+     - 519 ps
+   * - ``reg_*``
      - ``ctl_clk``
      - 2.5 ns
-     - 2.5 ns less uncertainty
+     - 2.5 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]`` in functional mode
+     - ``clk``
+     - 471 ps
+     - 472 ps
+   * - ``scan_in[15]``, ``scan_out[15]`` in functional mode
+     - ``ctl_clk``
+     - 2.5 ns
+     - 2.5 ns
    * - every port in scan shift
-     - both
-     - 4 ns
-     - 6 ns
+     - both, at 10 ns
+     - 4.0 ns
+     - 6.0 ns
 
-Every input is taken as driven by a BUFx2 cell of the kit and every output
-as loaded with 5 fF. ``s_axis_tready`` comes straight from a flop at the west
-edge.
+The time left inside the block is further reduced by the 30 ps setup
+uncertainty. ``s_axis_tready`` comes straight from a flop at the west edge.
+``rst_n`` and ``ctl_rst_n`` have no budget. Their wire to the first
+synchronizer stage is bounded at 943 ps inside the block.
+
+The constraints set each input and output delay against a
+``-reference_pin``, the clock pin of the register whose arrival is nearest
+the mean clock arrival of its clock at all three corners. A budget therefore
+counts from the moment the clock edge reaches the block's registers, not from
+the edge at the ``clk`` pin. The port registers arrive within 19.8 ps of that
+mean at SS.
+
+For the top this means that the 613 ps of ``s_axis_*`` belong to the path
+outside the block, from the clock edge at your launching register to the
+block's input pin, or from the block's output pin to your capturing
+register. That holds when your tree delivers the edge to your registers at
+the same time as to the block's registers, which is the case when the
+``clk`` pin is fed earlier by the block's insertion delay (359 ps at SS). If
+you balance the ``clk`` pin against the clock pins of your registers
+instead, the block's registers run late by the insertion delay. Inputs then
+gain that time for setup, but the block's hold checks, which assume that no
+input changes before the edge reaches its registers, can fail. Outputs lose
+the time, so at SS the ``m_axis_*`` outputs would keep 424 - 359 = 65 ps
+outside the block. The same applies to ``ctl_clk`` with its 97 ps. Because the timing models count from the clock
+pins, timing the top with them gives the right result in either case.
+
+Resets and the register port
+----------------------------
+
+Each reset pin is asynchronous at the pin and feeds its own synchronizer, so
+you can drive it from any domain. Both clocks must run while a reset is
+asserted, because all flops take their reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 16 ``clk`` cycles (15 ns)
+     - ``s_axis_tready`` is 0 from the fourth ``clk`` edge of the reset to
+       the fourth edge after it ends. No register request is acknowledged
+       while the core is in reset.
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles (20 ns)
+     - ``reg_ack`` is 0 during the reset. Repeat a transfer that it
+       interrupted.
+
+Each domain may be reset alone, and the two resets may start and end in any
+order. The interface specification's Resets section gives what each reset
+does to traffic in flight.
+
+The register port uses a four-phase handshake on ``ctl_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold them
+until ``reg_ack`` rises, then lower ``reg_req`` and wait for ``reg_ack`` to
+fall before the next request. A transfer takes about 12 ``ctl_clk`` cycles.
+The exact rules, the registers and the outcome of requests that meet are in
+the interface specification's Register port and Registers sections.
+
+Three instances
+---------------
+
+Each instance has its own clocks, resets, register port, scan ports and
+supply connections, and the instances share nothing. You can therefore
+clock, reset and program each instance independently. The ID register reads
+the same value in all three, so software tells the instances apart by the
+address at which your bus places each register port.
 
 Scan
 ----
 
-Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on
-``clk`` and are balanced (855 or 856 flops at the current commit), chain 15
-shifts on ``ctl_clk`` (114 flops). The chains invert, because the kit's scan
-flop has only an inverting output, and the chain file written by the layout
-flow gives each chain's order and inversion. Hold ``scan_en`` at 0 in
-functional mode.
+The block has full scan with 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``, ``scan_en``). The test enable of each clock gate is
+``scan_en``.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
 
-The layout flow builds GDS, LEF, the netlist, SDC and the pin order. Liberty
-views of the block and SPEF, and the ECO's views, are not built yet.
+   * - Mode
+     - ``scan_en``
+     - Clocks and budgets
+   * - functional
+     - 0
+     - ``clk`` at 943 ps and ``ctl_clk`` at 5 ns, with the budgets above
+   * - shift
+     - 1
+     - Both clocks at 10 ns (100 MHz), 4.0 ns on every port
+
+Every scan flop has an inverting output only, and each flop feeds the next
+through it, so a chain inverts when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain (runs/005)
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 856
+     - true
+   * - 1 to 14
+     - ``clk``
+     - 855
+     - inverted
+   * - 15
+     - ``ctl_clk``
+     - 114
+     - true
+
+The layout flow writes the order of each chain and its inversion to
+``scan_chains.txt`` beside the final database
+(``build/flow/results/asap7/pdaf/base/``). The timing models cover the
+functional mode only. To time scan shift at the top, use the block's netlist
+and parasitics with ``pdaf_shift.sdc``.
+
+ECO build
+---------
+
+The ECO build is for the sensor's revised part, which delivers the bottom
+photodiode pair exchanged on odd frame lines, in bits [23:16] and [31:24] of
+``s_axis_tdata``. The block swaps them back
+before storing the line, so the revised part gives the same records on the
+ECO build as the original part on the frozen design. The pins, the outline,
+the macro placement, the timing budgets and the registers are unchanged. The
+interface specification's Revised sensor part section gives the exact rule.
+Note that the original part fed to the ECO build gives wrong shifts, so the
+build must match the sensor of each camera.
+
+Use the views in ``views/pdaf_eco/`` and ``build/views/pdaf_eco/``. Their
+files are named ``pdaf_eco``, but the LEF macro, the Liberty cell and the
+netlist module are all still ``pdaf``, so they replace the frozen views
+without a change to your netlist. For the same reason one SoC netlist cannot
+hold both builds side by side. Take the insertion delays of the
+ECO from its timing models, which were written from its routed layout.
+
+The ECO adds one scan flop to one of the shortest ``clk`` chains, which then
+has 856 flops and no longer inverts. The ECO's chain order is in
+``build/eco/results/scan_chains.txt``.
