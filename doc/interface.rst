@@ -5,7 +5,7 @@ Tangerine-PDAF takes one microlens per cycle from the ISP front end on its
 west edge and returns one 64-bit record per 16x8-lens block on its east edge.
 Software sets the window and the solve's thresholds through a register port
 on the ISP control clock. This page gives what you see at the ports and in
-the registers. The plan (doc/plan.rst) explains how the engine works inside.
+the registers. The plan explains how the engine works inside.
 
 Ports
 -----
@@ -107,7 +107,8 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs. They read 0 until the chains are stitched.
+     - Scan chain outputs. The RTL ties them to 0, and the layout's scan
+       stitch connects each to the last flop of its chain.
 
 Both AXI4-Stream ports keep to the usual rules: a source holds its data and
 valid until the transfer, and valid never waits for ready. Timing budgets

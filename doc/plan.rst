@@ -7,7 +7,7 @@ microlenses each cover 2x2 photodiodes. It is one flat ASAP7 block clocked at
 ring of 20 line SRAMs. Sixteen lines are read back together for each 16x8-lens
 block, correlated and reduced to a gradient tensor, and a sequenced solve turns
 each block into one 64-bit record that leaves at the east edge. The ports and
-registers are given in doc/interface.rst. This page is the specification of
+registers are given in the interface specification. This page is the specification of
 everything behind them.
 
 Data flow
@@ -194,7 +194,7 @@ Records
 -------
 
 The formatter packs SHIFT_X, SHIFT_Y, CONFIDENCE, the flags and the block's
-column and row as doc/interface.rst gives. The last block of a complete frame
+column and row as the interface specification's Records section gives. The last block of a complete frame
 (bx = BX - 1, by = BY - 1) carries ``m_axis_tlast``. A void record has only
 VOID set and carries ``m_axis_tlast``. When INVALID is set, bits [46:0] are
 undefined and the reference model does not predict them.
@@ -490,7 +490,7 @@ same way. Its handshake partner needs nothing from it: after the reset the
 port waits for the synchronized ``xack`` to fall before it takes a request.
 Its minimum is 4 ``ctl_clk`` cycles (20 ns).
 
-What a reset of one domain alone does is given in doc/interface.rst.
+What a reset of one domain alone does is given in the interface specification's Resets section.
 
 Clock gates
 -----------
