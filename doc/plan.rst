@@ -668,11 +668,13 @@ its name and adds only ``u_in.wr_odd``. A fresh synthesis of the whole design
 also resizes and restructures cells elsewhere (59,973 cells against 59,499),
 so the ECO copies only the fan-in cones of ``u_in.wr_odd`` and of the 64
 changed ``stage_data`` bits into the routed database. The new flop is swapped
-to a scan flop and joins a chain like the others. The ECO's own targets allow
-at most 80 added and 4 removed cells: above the patch's 68 cells, that covers
-buffers on the two select nets, each of which drives 64 mux inputs about
-150 um from ``line_count``, and the repair of the new paths. Filler and tap
-cells are not counted.
+to a scan flop and joins the shortest chain of its clock, in front of the
+nearest flop there. The 64 new paths into ``stage_data`` replace the old
+ones, so the 16 hold buffers on the old paths are removed, and the repair on
+the routed wires pads the new ones at the frozen flow's 5 ps hold margin
+(about 70 hold buffers). The ECO's own targets therefore allow 68 to 150
+added cells (the patch's 68 and the repair) and at most 20 removed cells.
+Filler cells are not counted.
 
 The ECO is a scripted stage on the signed-off routed database with its RTL
 and testbench changes as patches in eco/. It keeps the outline, the pins, the

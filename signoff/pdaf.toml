@@ -63,3 +63,20 @@ reason = "held stable by the handshake; the core reads them only on the synchron
 
 [power]
 workload = "test=workload"
+
+# Committed hand-off views, which make signoff builds again before the run
+[[rebuilt]]
+committed = "views/pdaf/*.lef"
+built = "build/views/pdaf/*.lef"
+
+[[rebuilt]]
+committed = "views/pdaf/*.lib"
+built = "build/views/pdaf/*.lib"
+
+[[rebuilt]]
+committed = "views/pdaf/*.sdc"
+built = "build/views/pdaf/*.sdc"
+
+[[rebuilt]]
+committed = "views/pdaf/*.csv"
+built = "build/views/pdaf/*.csv"

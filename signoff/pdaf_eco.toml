@@ -64,3 +64,46 @@ reason = "held stable by the handshake; the core reads them only on the synchron
 
 [power]
 workload = "test=workload"
+
+# Layout kept from the frozen design. The patch removes 16 hold buffers,
+# whose paths into u_linebuf.stage_data now start at the new swap
+# multiplexers, and adds the parity flop u_in.wr_odd as a new sink of the
+# clock tree, on the leaf net of a flop 3.5 um away.
+[frozen]
+start = "build/flow/results/asap7/pdaf/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "hold18234", "hold20154", "hold20168", "hold20174", "hold20178", "hold20195", "hold20221", "hold20255",
+    "hold20259", "hold20270", "hold20298", "hold20313", "hold20314", "hold20321", "hold20333", "hold20439",
+    "u_in.wr_odd$_DFF_P_",
+]
+reason = "the ECO patches the routed frozen layout in place: the swap multiplexers take the place of 16 hold buffers on the old staging paths, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
+
+# Size of the patch: 64 swap multiplexers, the parity flop, its AND gate
+# and two inverters on the select, then about 70 cells of timing repair,
+# most of them hold padding on the new staging paths
+[[goal]]
+figure = "cells_added"
+min = 68
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+# Committed hand-off views, which make signoff builds again before the run
+[[rebuilt]]
+committed = "views/pdaf_eco/*.lef"
+built = "build/views/pdaf_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/pdaf_eco/*.lib"
+built = "build/views/pdaf_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/pdaf_eco/*.sdc"
+built = "build/views/pdaf_eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/pdaf_eco/*.csv"
+built = "build/views/pdaf_eco/*.csv"
