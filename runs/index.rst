@@ -62,3 +62,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,923
+   * - 006
+     - ECO sign-off, GDS
+     - 4f3237a
+     - +19.3
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 10,934
