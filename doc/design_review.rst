@@ -65,12 +65,12 @@ the README, where "passes" means that the named run or check passed there.
      - With Y0 = 5 the first stored row is frame line 1 on an even slot, so
        an ECO swap selected by slot parity alone swaps the wrong lines.
      - serious
-     - The ECO's select is the frame line's parity, formed from the write
-       slot's bit 0 and Y0's bit 0 where the word is packed (see S3).
+     - The ECO's select is the frame line's parity, formed from the line's
+       own count where the word is packed and carried with it (see S3).
      - ECO bench runs ``settings``, ``parity,original`` and
        ``reset_frame`` at even and odd Y0, with the write check on every
        stored word
-     - passes on the ECO's RTL (eco/README.rst)
+     - passes on the ECO's RTL, and the ECO signs off (runs/006)
    * - R6
      - The kit's macro model ORs a write into the old word. With BY = 2,
        slots are reused and hold the OR of two rows, so every record of a
@@ -159,7 +159,7 @@ the README, where "passes" means that the named run or check passed there.
      - ECO bench run ``parity,original``: back-to-back frames whose Y0
        goes from 4 to 5, the window ending on the frame's last line, with
        the write check on every stored word
-     - passes on the ECO's RTL (eco/README.rst)
+     - passes on the ECO's RTL, and the ECO signs off (runs/006)
    * - S4
      - A frame cut after 30 stored rows has already sent records with
        tlast = 0, and no later record of it carries tlast, so two frames

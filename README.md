@@ -17,50 +17,57 @@ The picture is the routed layout of [runs/005](runs/005-port-flops-and-clock-tre
 
 ## Status
 
-The RTL is frozen from commit aa2589d, at H_RANGE = 6, with a die of
-341.7 x 216.0 um (core 337.4 x 211.7 um). `pdaf` is **signed off**: a clean
-checkout of commit b47233a, built with `make signoff`, gives SIGNOFF PASS
-with the die-area goal, and the scan shift simulation, the four-state
-simulation, the targets check and the layout check all pass on that layout
-([runs/005](runs/005-port-flops-and-clock-tree.rst)). `signoff/pending` is
-empty.
+Two designs are built from this repository: the frozen design `pdaf`,
+whose RTL is frozen from commit aa2589d (H_RANGE = 6, die 341.7 x 216.0 um,
+core 337.4 x 211.7 um), and the ECO `pdaf_eco` for the sensor's revised
+part, which swaps the bottom photodiode pair back on odd frame lines
+([the plan's ECO section](doc/plan.rst)). The ECO is a scripted stage on the
+routed database of `pdaf` with its RTL and testbench changes as patches in
+`eco/`. Both are **signed off**: `pdaf` by a clean-checkout `make signoff`
+of commit b47233a ([runs/005](runs/005-port-flops-and-clock-tree.rst)),
+`pdaf_eco` by its whole sign-off run on commit 4f3237a
+([runs/006](runs/006-eco.rst)), each with every own script passing on its
+layout. `signoff/pending` is empty.
 
-| Target | Limit | Measured | Commit, run |
+RELEASE_PLACEHOLDER
+
+| Target | Limit | `pdaf` | `pdaf_eco` |
 |---|---|---|---|
-| Sustained input, `lens_per_kcycle` | at least 1000 | 1000 | b47233a, runs/005 |
-| Block period, `block_period_cycles` | at most 64 | 64 | b47233a, runs/005 |
-| Record latency, `record_latency_cycles` | at most 80 | 75 | b47233a, runs/005 |
-| Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,479 at H_RANGE 6 | b47233a, runs/005; choice in [runs/001](runs/001-first-synthesis.rst) |
-| Die area (outline at freeze) | 73,800 to 73,820 um2 | 73,810 um2 | b47233a, runs/005 |
-| Starting utilization | 53% | 52.8% at the floorplan, 54.6% routed | b47233a, runs/005 |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +19.0 ps (`func`), +274.9 ps (`shift`) | b47233a, runs/005 |
-| Hold slack, SS and FF | at least 0 | +16.4 ps (FF), +40.1 ps (SS) | b47233a, runs/005 |
-| Clock skew, insertion delay (SS) | reported | 36.7 ps, 359 ps | b47233a, runs/005 |
-| Port skew | reported | 19.8 ps | b47233a, runs/005 |
-| Clock-pin slew at typical | at most 60 ps | 39.6 ps | b47233a, runs/005 |
-| SLVT share | at most 25% of cells | 5.9% | b47233a, runs/005 |
-| Static IR drop | 3% per rail | 0.91% | b47233a, runs/005 |
-| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.7 mW | b47233a, runs/005 |
-| Router violations, DRC beyond stock, LVS | clean | 0, 0, pass | b47233a, runs/005 |
-| Signal layers | M1 to M7 | M1 to M7 | b47233a, runs/005 |
-| Scan chains flushed | 16 of 16 | 16 of 16 on the routed netlist | b47233a, runs/005 |
-| No unknown control output after reset | none | none | b47233a, runs/005 |
-| Port flops within 40 um of their pins | all | west 23.9, east 35.5, north 31.4 um | b47233a, runs/005 |
-| Mutants caught | 85% and 70% | 93.3%, 100% (control) | b47233a, runs/005 |
-| Coverage | 90% lines and branches | passing | b47233a, runs/005 |
+| Sustained input, `lens_per_kcycle` | at least 1000 | 1000 | 1000 |
+| Block period, `block_period_cycles` | at most 64 | 64 | 64 |
+| Record latency, `record_latency_cycles` | at most 80 | 75 | 75 |
+| Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,479 | 59,953 (resynthesized; 68 cells patched in) |
+| Die area, outline at freeze | 73,800 to 73,820 um2 | 73,810 | 73,810 |
+| Starting utilization | 53% | 52.8% at the floorplan, 54.6% routed | unchanged floorplan |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +19.0 ps (`func`), +274.9 ps (`shift`) | +19.3 ps, +274.9 ps |
+| Hold slack, SS and FF | at least 0 | +16.4 ps (FF), +40.1 ps (SS) | +16.6 ps (FF), +40.1 ps (SS) |
+| Clock skew, insertion delay at SS | reported | 36.7 ps, 359 ps | 37.0 ps, 359 ps |
+| Port skew | reported | 19.8 ps | 20.1 ps |
+| Clock-pin slew at typical | at most 60 ps | 39.6 ps | 39.6 ps |
+| SLVT share | at most 25% of cells | 5.9% | 5.9% |
+| Static IR drop | 3% per rail | 0.91% | 0.91% |
+| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.7 mW | 110.7 mW |
+| Router violations, DRC beyond stock, LVS | clean | 0, 0, pass | 0, 0, pass |
+| Signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
+| Scan chains flushed | 16 of 16 | 16 of 16 | 16 of 16 |
+| No unknown control output after reset | none | none | none |
+| Port flops within 40 um of their pins | all | west 23.9, east 35.5, north 31.4 um | the same |
+| Mutants caught, control mutants | 85% and 70% | 93.3%, 100% | 93.3%, 100% |
+| ECO cells added, removed, moved | 68 to 150, at most 20, none | | 137, 16, 0 |
+| Figures from | | b47233a, runs/005 | 4f3237a, runs/006 |
 
 Timing of the line SRAMs rests on their typical-only view with a 10% derate,
-so those paths are estimates.
+so those paths are estimates. The hand-off views of both designs are built
+by `make views` and checked by `make check-views` (port slacks of each
+corner's timing model within 10 ps of the routed netlist); the chip team's
+guide is [doc/integration.rst](doc/integration.rst).
 
-What is closed: the specification, review table, reference model, RTL,
-testbench, mutants and coverage, floorplan with port strips, power grid,
-scan, clock tree, routing, GDS and the whole sign-off of `pdaf` with the
-project's own checks; the ECO's RTL patch and its testbench (passing on the
-patched RTL); the hand-off views of `pdaf` (`make views`, own check
-`make check-views`).
-
-What is open: the ECO's layout stage and the sign-off of `pdaf_eco`; the
-release.
+What is open: nothing in `signoff/pending`. Known weaknesses are listed in
+the run records: the targets check's clock row times estimated wires and
+disagrees with sign-off's skew (runs/005), no designed clock trunk was built
+and the LVT tree was dropped (runs/005), the ECO's frozen table names hold
+buffers of this frozen layout (runs/006), and two mutants survive that the
+testbench README argues cannot be seen at any port.
 
 ## Building
 
@@ -93,15 +100,18 @@ that results survive a fresh clone:
 | `make scan-sim` | Flushes every scan chain of the last layout netlist |
 | `make fourstate` | Four-state simulation of the RTL through both resets |
 | `make check-targets` | Targets that sign-off does not measure |
-| `make signoff` | Layout to GDS, then the whole sign-off run |
-| `make ci` | What CI runs: sign-off's RTL groups, four-state simulation, placement, equivalence, layout check, scan flush, early sign-off |
+| `make eco` | The ECO stage on the routed frozen database, to GDS |
+| `make eco-sim SIM_TEST=workload` | One run of the ECO's testbench |
+| `make signoff` | Both designs to GDS and their views, then the whole sign-off and the own checks of each |
+| `make ci` | What CI runs: sign-off's RTL groups of both designs, four-state simulation, placement, equivalence, layout check, scan flush, early sign-off |
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off groups
-lock, design, bench, mutants and coverage; the flow through detailed
+lock, design, bench, mutants and coverage of `pdaf` and of `pdaf_eco`; the flow through detailed
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the equivalence
 proof of the placed netlist; the layout check; and `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
+A dry run of `bash .ci/run` on a clean clone of 4f3237a passed in 12.5 minutes.
 
 ## Repository
 
@@ -110,10 +120,12 @@ Each layout stage is redone only when the content of its inputs changes.
 | `rtl/` | The Verilog of every unit, one module per file |
 | `tb/` | The self-checking testbench and its SRAM and clock-gate models |
 | `model/` | The reference model and the case generator |
-| `tests/cases/` | Generated stimulus and expected records |
-| `flow/` | Constraints by mode, layout settings and hook scripts |
-| `scripts/` | The layout check |
+| `tests/cases/` | Generated stimulus and expected records, the ECO's in `tests/cases/eco/` |
+| `eco/` | The ECO's RTL and testbench patches and its testbench notes |
+| `views/` | Committed hand-off views (abstract, timing models, constraints, pin order) of both designs |
+| `flow/` | Constraints by mode, layout settings and hook scripts; `flow/eco/` the ECO stage, `flow/views/` the view writers |
+| `scripts/` | The layout, targets and view checks |
 | `tools/` | Tool-specific make includes, synthesis script and notes |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface, review table |
+| `doc/` | Specification, interface, review table, integration guide |
 | `runs/` | The table of runs and a record of each run that decided something |
