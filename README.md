@@ -29,7 +29,8 @@ of commit b47233a ([runs/005](runs/005-port-flops-and-clock-tree.rst)),
 ([runs/006](runs/006-eco.rst)), each with every own script passing on its
 layout. `signoff/pending` is empty.
 
-RELEASE_PLACEHOLDER
+Release 1.0 is not named yet: the clean-checkout `make signoff` with
+`--release` for both designs, which decides it, is running on commit 465bf73.
 
 | Target | Limit | `pdaf` | `pdaf_eco` |
 |---|---|---|---|
