@@ -71,3 +71,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,934
+   * - 007
+     - release, both levels from a clean checkout
+     - 465bf73
+     - +19.0, +19.3 (ECO)
+     - 0
+     - +16.4, +16.6 (ECO)
+     - 0
+     - 0
+     - 10,923, 10,934 (ECO)

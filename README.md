@@ -29,8 +29,10 @@ of commit b47233a ([runs/005](runs/005-port-flops-and-clock-tree.rst)),
 ([runs/006](runs/006-eco.rst)), each with every own script passing on its
 layout. `signoff/pending` is empty.
 
-Release 1.0 is not named yet: the clean-checkout `make signoff` with
-`--release` for both designs, which decides it, is running on commit 465bf73.
+**Release 1.0 is commit 465bf73.** A clean checkout of it, built and signed
+off by `make signoff` with `--release`, gives SIGNOFF PASS for `pdaf` and
+`pdaf_eco` with every own script passing on both layouts
+([runs/007](runs/007-release.rst)).
 
 | Target | Limit | `pdaf` | `pdaf_eco` |
 |---|---|---|---|
