@@ -450,8 +450,10 @@ Use the views in ``views/pdaf_eco/`` and ``build/views/pdaf_eco/``. Their
 files are named ``pdaf_eco``, but the LEF macro, the Liberty cell and the
 netlist module are all still ``pdaf``, so they replace the frozen views
 without a change to your netlist. For the same reason one SoC netlist cannot
-hold both builds side by side. Take the insertion delays of the
-ECO from its timing models, which were written from its routed layout.
+hold both builds side by side. The ECO's sign-off (runs/006) gives the same
+insertion delay at SS as the frozen design (359 ps), 37.0 ps of skew and
+20.1 ps of port skew, and its timing models were written from its own
+routed layout.
 
 The ECO adds one scan flop to one of the shortest ``clk`` chains, which then
 has 856 flops and no longer inverts. The ECO's chain order is in
