@@ -144,7 +144,8 @@ floorplan: synth
 place: floorplan
 	@$(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,,\
 		$(FLOW_ORFS) do-3_1_place_gp_skip_io && $(call flow_def,3_1_place_gp_skip_io))
-	@$(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,$(ORFS_PRE_IO_PLACEMENT_TCL),\
+	@$(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,$(ORFS_PRE_IO_PLACEMENT_TCL) \
+		$(FLOW_PROJECT)/flow/pin_plan.tcl,\
 		$(FLOW_ORFS) do-3_2_place_iop && $(call flow_def,3_2_place_iop))
 	@$(call flow_step,3_3_place_gp,3_2_place_iop,$(ORFS_PRE_GLOBAL_PLACE_TCL) \
 		$(FLOW_PROJECT)/flow/port_trace.tcl $(ORFS_POST_GLOBAL_PLACE_TCL),\
