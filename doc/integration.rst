@@ -80,7 +80,7 @@ it, so one reserved area fits both builds.
 The instance must keep its M9 supply straps running north to south, which is
 the preferred direction of M9 in the kit. Only R0, MX, MY and R180 do that.
 A rotation by 90 degrees would turn the straps across M9's direction and put
-the M4 side pins on the north and south edges. The pixel input must face the
+the M6 side pins on the north and south edges. The pixel input must face the
 front end, which lies to the west of the block in the ISP, and the result
 output must face the AF statistics writer to the east. That leaves R0, and
 MX where the register, clock and scan pins are better reached from the
@@ -124,50 +124,53 @@ kit's SRAM abstract allows.
 Pins
 ----
 
-Every signal pin is on the die edge. The table gives the pins by edge in R0,
-with positions in um from the block's origin. ``views/pdaf/pdaf_pins.csv``
-lists each pin with its centre and its place along the edge, counted from
-the south on the west and east edges and from the west on the north edge.
-Within a group the pins follow name order, not bit order, so take the order
-from that file rather than from the bus index.
+Every signal pin is on the die edge, 0.032 um wide (the layer's least
+width) and 0.5 um long. The pins of a group lie on every second track of
+their layer, 0.128 um apart, so that you can route each bus at least width
+with a free track between its wires and meet its pins in one layer without
+jogs. Where a supply strap of the block crosses the edge, the group skips
+the strap and keeps 0.096 um from it. Within a group every bus runs in bit
+order from bit 0, from south to north on the west and east edges and from
+west to east on the north edge, and the handshake and sideband pins follow
+the bus. A clock pin has a free track on each side. The table gives the
+groups in R0, with positions in um from the block's origin.
+``views/pdaf/pdaf_pins.csv`` lists every pin with its centre.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 40 30
+   :widths: 20 8 44 28
 
    * - Edge
      - Layer
-     - Pins
+     - Pins, in order
      - Position
-   * - west
-     - M4
-     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tuser``, ``s_axis_tready``
-     - y = 126.444 to 129.804
-   * - east
-     - M4
-     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+   * - west, centre band
+     - M6
+     - ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tready``
+     - y = 104.784 to 110.160
+   * - east, centre band
+     - M6
+     - ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tready``
-     - y = 123.468 to 129.804
+     - y = 102.864 to 113.104
    * - north, over the west region
-     - M5
-     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
-     - x = 2.220 to 47.244
+     - M7
+     - ``scan_in[0]`` to ``[15]``, ``scan_en``, ``scan_out[0]`` to ``[15]``
+     - x = 22.288 to 27.152
    * - north, over the middle channel
-     - M5
+     - M7
      - ``clk``, ``rst_n``
-     - x = 171.180 and 178.764
+     - x = 170.768 and 171.024
    * - north, over the east region
-     - M5
-     - ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_write``,
-       ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
-       ``reg_ack``
-     - x = 294.540 to 301.452, and ``reg_wdata[31:28]`` at 338.604 to
-       339.468
+     - M7
+     - ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr[0]`` to ``[7]``, ``reg_wdata[0]`` to ``[31]``,
+       ``reg_rdata[0]`` to ``[31]``
+     - x = 311.376 to 322.768
 
 Bits 31 to 28 of the registers ignore writes, so ``reg_wdata[31:28]`` have
-no load inside the block and were placed apart at the north-east corner. You
-must still drive them.
+no load inside the block. You must still drive them.
 
 Supplies and routing over the block
 -----------------------------------

@@ -557,8 +557,11 @@ mostly empty. Their area comes from the starting utilization of 53%, which
 fixed the outline at freeze. The routed picture in the README shows the
 units in colour.
 
-Each port group's flops are held from global placement on in a strip 20 um
-deep along their edge, spanning their pins with 10 um to spare each side.
+Each port group's flops are held from global placement on in a strip 15 um
+deep along their edge, spanning their pins with 5 um to spare each side. A
+flop can land at the strip's far corner from its own pin, so the depth, the
+group's span and the spare length add up to the worst distance, 31.5 um for
+the register port's 11.5 um span.
 These are the flops right behind the ports (through buffers and inverters
 only) and, for ``s_axis_tvalid`` and ``m_axis_tready``, the gate that they
 meet first with the flops that it feeds. Every port flop must lie within
@@ -572,22 +575,74 @@ Each channel holds the two slices, the macros' hold buffers and the
 write-data fan-out. Each residue class's five macros sit together, so each
 class's rotation mux sits in the centre band beside its macros.
 
+Pin plan
+~~~~~~~~
+
+The pins are laid out for the wires that the top level brings to them. The
+pixel input crosses the ISP and its route takes 613 ps of the 943 ps period,
+so the top routes it on the lowest-resistance signal layers, M6 across the
+west edge and M7 along the north edge (about 12 ohm/um, against 20 on M4 and
+M5; M8 and M9 carry the supplies). These layers allow no width between the
+least (0.032 um) and 0.16 um, so such a bus is routed at least width with a
+free track between its wires, which cuts each wire's coupling to its
+neighbours to about a third of that at least spacing. Its wires are then
+0.128 um apart. Each pin takes the layer of the wire that arrives at it and
+that wire's pitch, so a bus meets its pins in one layer, in bit order and
+without jogs. The result output and the register port take the same rule,
+so the top meets one pin rule at every edge. Clock pins keep the slot on
+each side free.
+
+The supply straps close some tracks near the edge: an M6 pair of 0.672 um
+every 5.4 um on the sides, an M7 strap of 0.544 um every 5.4 um on the north
+edge. A pin keeps 0.096 um from them, the spacing of its free track. A group
+of n pins therefore spans (n - 1) x 0.128 um plus about 0.8 um for each
+strap that it crosses, and the layout check holds each group to the span in
+the table. Each group is centred on its stretch of the edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 17 13 22 30 18
 
-   * - Edge
-     - Pins
-   * - west, middle
-     - ``s_axis_*``
-   * - east, middle
-     - ``m_axis_*``
-   * - north, over the east region
-     - ``reg_*``, ``ctl_clk``, ``ctl_rst_n``
-   * - north, over the west region
-     - ``scan_*``
-   * - north, over the middle channel
-     - ``clk``, ``rst_n``
+   * - Group
+     - Layer
+     - Stretch
+     - Order
+     - Span, designed (limit)
+   * - Pixel input, west edge
+     - M6
+     - centre band
+     - south to north: ``s_axis_tdata[0]`` to ``[31]``, then ``s_axis_tvalid``,
+       ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tready``
+     - 36 pins, 5.4 um (6.0 um)
+   * - Result output, east edge
+     - M6
+     - centre band
+     - south to north: ``m_axis_tdata[0]`` to ``[63]``, then ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tready``
+     - 67 pins, 10.2 um (11.0 um)
+   * - Scan, north edge
+     - M7
+     - over the west region
+     - west to east: ``scan_in[0]`` to ``[15]``, ``scan_en``, ``scan_out[0]``
+       to ``[15]``
+     - 33 pins, 4.9 um (5.5 um)
+   * - Core clock, north edge
+     - M7
+     - over the middle channel
+     - west to east: free slot, ``clk``, free slot, ``rst_n``
+     - 2 pins, 0.4 um (1.0 um)
+   * - Register port, north edge
+     - M7
+     - over the east region
+     - west to east: free slot, ``ctl_clk``, free slot, ``ctl_rst_n``,
+       ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[0]`` to ``[7]``,
+       ``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``
+     - 77 pins, 11.5 um (12.0 um)
+
+The centre band spans 86.2 to 129.8 um, the west region 2.2 to 47.3 um and
+the east region 294.5 to 339.6 um. Every pin is 0.032 um wide and 0.5 um
+long, at the die edge. The pin script places the groups by query and fails
+when a port belongs to no group or a group leaves its stretch.
 
 Signal routing uses M1 to M7, and M8 and M9 carry only power. Macros are
 placed R0 or MY, never R90.

@@ -1,93 +1,94 @@
-# Pin regions
+# Pin placement
+
+source [file join [file dirname [info script]] pin_plan.tcl]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_lx [expr {double([$core xMin]) / $dbu}]
-set core_ly [expr {double([$core yMin]) / $dbu}]
-set core_ux [expr {double([$core xMax]) / $dbu}]
-set core_uy [expr {double([$core yMax]) / $dbu}]
+set tech [ord::get_db_tech]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set stretches [pin_plan_stretches $block]
+set length [expr {round($::pin_length * $micron)}]
 
-# Find the band edges and the channels of the north band
-set north {}
-set band_ly $core_uy
-set band_uy $core_ly
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set lx [expr {double([$box xMin]) / $dbu}]
-    set ux [expr {double([$box xMax]) / $dbu}]
-    set ly [expr {double([$box yMin]) / $dbu}]
-    set uy [expr {double([$box yMax]) / $dbu}]
-    if {$uy >= $core_uy - 0.001} {
-        lappend north [list $lx $ux]
-        set band_ly [expr {min($band_ly, $ly)}]
-    } else {
-        set band_uy [expr {max($band_uy, $uy)}]
-    }
-}
-set north [lsort -real -index 0 $north]
-set west_ux [lindex $north 0 0]
-set east_lx [lindex $north end 1]
-set channels {}
-foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
-    set gap [expr {[lindex $right 0] - [lindex $left 1]}]
-    if {$gap > 1.0} {
-        lappend channels [list [lindex $left 1] [lindex $right 0]]
-    }
-}
-if {[llength $channels] == 0 || $band_ly <= $band_uy} {
-    error "pins: the macro bands are not in place"
-}
-lassign [lindex $channels [expr {[llength $channels] / 2}]] middle_lx middle_ux
-
-# Edge ranges: the centre band on the sides, the regions on top
-set side [format "%.2f-%.2f" $band_uy $band_ly]
-set west_top [format "%.2f-%.2f" $core_lx $west_ux]
-set east_top [format "%.2f-%.2f" $east_lx $core_ux]
-set middle_top [format "%.2f-%.2f" $middle_lx $middle_ux]
-puts "pins: sides $side, west $west_top, east $east_top, middle channel $middle_top"
-
-# Constrain each group
-set groups [list \
-    left $side {s_axis_*} \
-    right $side {m_axis_*} \
-    top $east_top {reg_* ctl_clk ctl_rst_n} \
-    top $west_top {scan_*} \
-    top $middle_top {clk rst_n}]
-foreach {edge range patterns} $groups {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    if {[llength $names] == 0} {
-        error "pins: no port matches $patterns"
-    }
-    set_io_pin_constraint -pin_names $names -region $edge:$range
-}
-
-# Check that every signal port is in a group
-set loose {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set matched 0
-    foreach {edge range patterns} $groups {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                set matched 1
+# Walk the slots of one layer up from a track, skipping the straps
+proc free_slots {start step count closed width} {
+    set slots {}
+    set position $start
+    while {[llength $slots] < $count} {
+        set free 1
+        foreach range $closed {
+            lassign $range low high
+            if {$position + $width / 2 > $low && $position - $width / 2 < $high} {
+                set free 0
+                break
             }
         }
+        if {$free} {
+            lappend slots $position
+        }
+        incr position $step
     }
-    if {!$matched} {
+    return $slots
+}
+
+set placed {}
+foreach {group edge layer_name stretch direction span names} $::pin_groups {
+    set layer [$tech findLayer $layer_name]
+    set members [pin_plan_members $block $names]
+    set width [$layer getWidth]
+    set closed [pin_plan_straps $block $layer $edge [expr {$::pin_track_step * [$layer getPitch] - $width}]]
+
+    # Take the layer's tracks across the edge
+    set grid [$block findTrackGrid $layer]
+    if {$edge in {west east}} {
+        lassign [$grid getGridPatternY 0] origin track_count pitch
+    } else {
+        lassign [$grid getGridPatternX 0] origin track_count pitch
+    }
+    set step [expr {$::pin_track_step * $pitch}]
+
+    # Centre the group on its stretch, the straps' gaps included
+    lassign [dict get $stretches $stretch] low high
+    set centre [expr {($low + $high) / 2}]
+    set start [expr {$origin + $pitch * round(($centre - [llength $members] * $step / 2.0 - $origin) / $pitch)}]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set slots [free_slots $start $step [llength $members] $closed $width]
+        set middle [expr {([lindex $slots 0] + [lindex $slots end]) / 2.0}]
+        incr start [expr {$pitch * round(($centre - $middle) / $pitch)}]
+    }
+    set slots [free_slots $start $step [llength $members] $closed $width]
+    set first [lindex $slots 0]
+    set last [lindex $slots end]
+    if {$first < $low || $last > $high} {
+        error "pins: $group does not fit its stretch $stretch"
+    }
+    puts [format "pins: %s on the %s edge, %s, %.3f to %.3f um, %d slots at %.3f um" $group $edge $layer_name \
+        [expr {double($first) / $micron}] [expr {double($last) / $micron}] [llength $members] \
+        [expr {double($step) / $micron}]]
+
+    # Place each pin at the die edge, fixed
+    foreach member $members position $slots {
+        if {$member eq "-"} {
+            continue
+        }
+        switch $edge {
+            west {set x [expr {[$die xMin] + $length / 2}]; set y $position; set size [list $length $width]}
+            east {set x [expr {[$die xMax] - $length / 2}]; set y $position; set size [list $length $width]}
+            north {set x $position; set y [expr {[$die yMax] - $length / 2}]; set size [list $width $length]}
+        }
+        place_pin -pin_name $member -layer $layer_name \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -pin_size [lmap value $size {expr {double($value) / $micron}}]
+        lappend placed $member
+    }
+}
+
+# Check that every signal port has its place
+set loose {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
         lappend loose [$bterm getName]
     }
 }
 if {[llength $loose] > 0} {
-    error "pins: no region for [join $loose {, }]"
+    error "pins: no group for [join $loose {, }]"
 }

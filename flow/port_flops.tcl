@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Hold each group in a strip along its edge, as deep as half the 40 um that
-# the port flops may lie from their pins, so that the legalizer keeps room
-set depth [expr {20 * $micron}]
-set reach [expr {10 * $micron}]
+# Hold each group in a strip along its edge. A flop may lie at the strip's
+# far corner from its own pin, so depth, span and reach together stay well
+# under the 40 um allowed: 15 + 11.5 + 5 um for the register port.
+set depth [expr {15 * $micron}]
+set reach [expr {5 * $micron}]
 
 # Follow an input that meets logic before any flop one gate further. This
 # takes in the valid gate of s_axis_tvalid and the enables behind

@@ -133,85 +133,81 @@ foreach inst $macros {
     }
 }
 
-# Regions from the macro bands
-set west_end [$core xMax]
-set east_start [$core xMin]
-set north {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    set west_end [expr {min($west_end, [$box xMin])}]
-    set east_start [expr {max($east_start, [$box xMax])}]
-    if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
-        lappend north [list $inst [$box xMin]]
-    }
-}
-
-# Find the middle one of the north band's channels between an MY and an R0 macro
-set channels {}
-set north [lmap pair [lsort -integer -index 1 $north] {lindex $pair 0}]
-foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
-    if {[$left getOrient] eq "MY" && [$right getOrient] eq "R0"} {
-        lappend channels [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
-    }
-}
-if {[llength $channels] == 0} {
-    miss "the north band has no channel between an MY and an R0 macro"
-    set channels {{0 0}}
-}
-set channel [lindex $channels [expr {[llength $channels] / 2}]]
-
-# Pin sides
-set third [expr {[$die dy] / 3}]
-set middle [list [expr {[$die yMin] + $third}] [expr {[$die yMax] - $third}]]
-set rules [list \
-    {s_axis_*} west $middle \
-    {m_axis_*} east $middle \
-    {reg_* ctl_clk ctl_rst_n} north [list $east_start [$die xMax]] \
-    {scan_*} north [list [$die xMin] $west_end] \
-    {clk rst_n} north $channel]
-set astray {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set rule ""
-    foreach {patterns edge span} $rules {
-        foreach pattern $patterns {
-            if {$rule eq "" && [string match $pattern $name]} {
-                set rule [list $patterns $edge $span]
-            }
+# Pin plan: edge, layer, stretch, bit order, pitch and span of each group
+source [file join [file dirname [info script]] .. flow pin_plan.tcl]
+set stretches [pin_plan_stretches $block]
+set grouped {}
+foreach {group edge layer_name stretch direction span names} $::pin_groups {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set least_step [expr {$::pin_track_step * [$layer getPitch]}]
+    lassign [dict get $stretches $stretch] low high
+    set positions {}
+    set astray {}
+    foreach member [pin_plan_members $block $names] {
+        if {$member eq "-"} {
+            continue
         }
-    }
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-        lappend boxes {*}[$bpin getBoxes]
-    }
-    if {$rule eq "" || [llength $boxes] == 0} {
-        miss "pin $name has no side or is not placed"
-        continue
-    }
-    lassign $rule patterns edge span
-    lassign $span low high
-    foreach box $boxes {
+        lappend grouped $member
+        set bterm [$block findBTerm $member]
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            lappend boxes {*}[$bpin getBoxes]
+        }
+        if {[llength $boxes] != 1} {
+            miss "pin $member has [llength $boxes] shapes, not one"
+            continue
+        }
+        set box [lindex $boxes 0]
         switch $edge {
-            west {set found [expr {[$box xMin] == [$die xMin]}]; set along [$box yMin]}
-            east {set found [expr {[$box xMax] == [$die xMax]}]; set along [$box yMin]}
-            north {set found [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin]}
+            west {set found [expr {[$box xMin] == [$die xMin]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}]}
+            east {set found [expr {[$box xMax] == [$die xMax]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}]}
+            north {set found [expr {[$box yMax] == [$die yMax]}]; set along [expr {([$box xMin] + [$box xMax]) / 2}]}
         }
-        if {!$found || $along < $low || $along > $high} {
-            dict lappend astray $rule $name
+        if {!$found || [$box getTechLayer] ne $layer || $along < $low || $along > $high} {
+            lappend astray $member
         }
-        if {[[$box getTechLayer] getRoutingLevel] > 7} {
-            miss "pin $name is on [[$box getTechLayer] getName]"
+        lappend positions [list $member $along]
+    }
+    if {[llength $astray]} {
+        miss [format "%d pins of %s lie off %s on the %s edge between %.2f and %.2f um (%s)" [llength $astray] \
+            $group $layer_name $edge [expr {double($low) / $micron}] [expr {double($high) / $micron}] \
+            [join [lrange $astray 0 3] " "]]
+    }
+
+    # Order and pitch along the stated direction
+    set disorder {}
+    set crowded {}
+    foreach previous [lrange $positions 0 end-1] next [lrange $positions 1 end] {
+        set gap [expr {[lindex $next 1] - [lindex $previous 1]}]
+        if {$gap <= 0} {
+            lappend disorder "[lindex $previous 0] before [lindex $next 0]"
+        } elseif {$gap < $least_step} {
+            lappend crowded "[lindex $previous 0] [lindex $next 0]"
         }
     }
+    if {[llength $disorder]} {
+        miss [format "%d pins of %s are out of order %s (%s)" [llength $disorder] $group \
+            [expr {$direction eq "north" ? "from south to north" : "from west to east"}] \
+            [join [lrange $disorder 0 2] ", "]]
+    }
+    if {[llength $crowded]} {
+        miss [format "%d pins of %s lie closer than %.3f um (%s)" [llength $crowded] $group \
+            [expr {double($least_step) / $micron}] [join [lrange $crowded 0 2] ", "]]
+    }
+
+    # Span of the group
+    set along [lmap position $positions {lindex $position 1}]
+    set extent [expr {double([tcl::mathfunc::max {*}$along] - [tcl::mathfunc::min {*}$along]) / $micron}]
+    if {$extent > $span} {
+        miss [format "%s spans %.2f um, more than its %.2f um" $group $extent $span]
+    }
+    puts [format "check_layout: %s, %d pins on %s, %s edge, span %.2f um of %.2f" $group [llength $positions] \
+        $layer_name $edge $extent $span]
 }
-dict for {rule names} $astray {
-    lassign $rule patterns edge span
-    lassign $span low high
-    miss [format "%d pins of %s lie off the %s edge from %.2f to %.2f um (%s)" [llength $names] $patterns $edge \
-        [expr {double($low) / $micron}] [expr {double($high) / $micron}] [join [lrange $names 0 3] " "]]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
+        miss "pin [$bterm getName] is in no group of the pin plan"
+    }
 }
 
 # Port flops within 40 um of their pins, as x plus y from the flop's centre
