@@ -39,6 +39,78 @@ check-targets:
 	LAYOUT_FILE=$(TARGETS_LAYOUT) FLOORPLAN_FILE=$(TARGETS_FLOORPLAN) POST_CTS=$(TARGETS_POST_CTS) \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit scripts/check_targets.tcl
 
+# Clock arrivals of a final layout on its extracted parasitics, at SS and FF
+# in the functional mode and at SS in the shift mode
+CLOCKS_NAME ?= pdaf
+CLOCKS_LAYOUT ?= $(RESULTS_DIR)/6_final.def
+CLOCKS_SPEF ?= $(RESULTS_DIR)/6_final.spef
+CLOCKS_OUT ?= $(BUILD)/clocks
+CLOCKS_SESSIONS := ss:func ff:func ss:shift
+CLOCKS_ORFS_VARIABLES := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS \
+	SRAM_CLOCK_LEAD
+CLOCKS_WORK = $(CLOCKS_OUT)/$(CLOCKS_NAME)
+
+# A bad input for check-clocks to fail on: spef cuts the SPEF before the
+# first net past its middle line, so that it still parses, and missing
+# names a SPEF that does not exist
+CLOCKS_FAULT ?=
+
+.PHONY: check-clocks
+check-clocks:
+	@mkdir -p $(CLOCKS_WORK)
+	@rm -f $(CLOCKS_WORK)/*.log $(CLOCKS_WORK)/*.spef $(CLOCKS_OUT)/$(CLOCKS_NAME).csv
+	@$(FLOW_ORFS) $(addprefix print-,$(CLOCKS_ORFS_VARIABLES)) 2>&1 \
+		| sed -n 's/^\([A-Z0-9_]*\): \(.*\)$$/\1="\2"/p' > $(CLOCKS_WORK)/orfs.sh
+	@spef=$(CLOCKS_SPEF); \
+	case "$(CLOCKS_FAULT)" in \
+		spef) spef=$(CLOCKS_WORK)/truncated.spef; \
+			awk -v half=$$(( $$(wc -l < $(CLOCKS_SPEF)) / 2 )) 'NR > half && /^\*D_NET/ { exit } { print }' \
+				$(CLOCKS_SPEF) > $$spef;; \
+		missing) spef=$(CLOCKS_WORK)/missing.spef;; \
+	esac; \
+	. $(CLOCKS_WORK)/orfs.sh; \
+	status=0; \
+	for session in $(CLOCKS_SESSIONS); do \
+		corner=$${session%:*}; mode=$${session#*:}; \
+		case $$corner in ss) libraries="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; ff) libraries="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; esac; \
+		log=$(CLOCKS_WORK)/$${corner}_$$mode.log; \
+		CLOCKS_NAME=$(CLOCKS_NAME) CLOCKS_CORNER=$$corner CLOCKS_MODE=$$mode SIGNOFF_MODE=$$mode \
+			CLOCKS_LAYOUT=$(CLOCKS_LAYOUT) CLOCKS_SPEF=$$spef CLOCKS_SDC=$(CURDIR)/flow/pdaf_$$mode.sdc \
+			CLOCKS_LIBRARIES="$$libraries" CLOCKS_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+			CLOCKS_SRAM_LEAD="$$SRAM_CLOCK_LEAD" CLOCKS_OUT=$(CLOCKS_OUT) \
+			openroad -no_splash -threads 4 -exit scripts/check_clocks.tcl > $$log 2>&1; \
+		code=$$?; \
+		grep '^check_clocks:' $$log; \
+		if [ $$code -ne 0 ] || [ "$$(tail -n 1 $$log)" != "check_clocks: PASS" ]; then \
+			grep -q '^check_clocks: FAIL' $$log || { tail -n 20 $$log; \
+				echo "check_clocks: FAIL $(CLOCKS_NAME) $$corner $$mode: session stopped, log $$log"; }; \
+			status=1; \
+		fi; \
+	done; \
+	rm -f $(CLOCKS_WORK)/truncated.spef; \
+	exit $$status
+
+# Worst port paths of a final layout at SS and FF, for the run records
+PORTS_NETLIST ?= $(RESULTS_DIR)/6_final.v
+PORTS_SPEF ?= $(RESULTS_DIR)/6_final.spef
+
+PORTS_WORK = $(BUILD)/port-paths
+
+.PHONY: port-paths
+port-paths:
+	@mkdir -p $(PORTS_WORK)
+	@$(FLOW_ORFS) print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS 2>&1 \
+		| sed -n 's/^\([A-Z0-9_]*\): \(.*\)$$/\1="\2"/p' > $(PORTS_WORK)/orfs.sh
+	@. $(PORTS_WORK)/orfs.sh; \
+	for corner in ss ff; do \
+		case $$corner in ss) libraries="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; ff) libraries="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; esac; \
+		PORTS_NETLIST=$(PORTS_NETLIST) PORTS_SPEF=$(PORTS_SPEF) PORTS_CORNER=$$corner PORTS_LIBRARIES="$$libraries" \
+			sta -no_splash -threads 4 -exit scripts/report_port_paths.tcl > $(PORTS_WORK)/$$corner.log 2>&1; \
+		code=$$?; \
+		grep '^report_port_paths:' $(PORTS_WORK)/$$corner.log; \
+		[ $$code -eq 0 ] && ! grep -q '^report_port_paths: FAIL' $(PORTS_WORK)/$$corner.log || exit 1; \
+	done
+
 # Both levels to GDS and their views, then for each level the whole
 # sign-off and the project's own checks on its final layout; a miss of any
 # of them fails the target
@@ -52,12 +124,16 @@ signoff: gds
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
+	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf CLOCKS_LAYOUT=$(RESULTS_DIR)/6_final.def \
+		CLOCKS_SPEF=$(RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory check-layout-final
 	$(MAKE) --no-print-directory check-views VIEW_DESIGNS="pdaf pdaf_eco"
 	signoff run signoff/pdaf_eco.toml --out $(BUILD)/signoff/eco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-fourstate
 	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(abspath $(ECO_RESULTS_DIR)) SCAN_DIR=$(BUILD)/eco/scan
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(ECO_RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
+	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf_eco CLOCKS_LAYOUT=$(ECO_RESULTS_DIR)/6_final.def \
+		CLOCKS_SPEF=$(ECO_RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory eco-check-layout
 
 # Floorplan and scan targets on the frozen design's final layout
