@@ -33,6 +33,10 @@ parasitics are large and are built, never committed.
    * - ``pdaf_ss.lib``, ``pdaf_tt.lib``, ``pdaf_ff.lib``
      - Timing model of the functional mode, one per corner
      - yes
+   * - ``pdaf_shift_ss.lib``, ``pdaf_shift_tt.lib``, ``pdaf_shift_ff.lib``
+     - Timing model of the scan shift mode (``scan_en`` high), one per
+       corner, with the arcs of ``scan_in``, ``scan_out`` and ``scan_en``
+     - yes
    * - ``pdaf_func.sdc``, ``pdaf_shift.sdc``
      - Constraints of the functional and the scan shift mode
      - yes
@@ -67,8 +71,10 @@ To rebuild the views from a checkout, run:
    make check-views    # models against the abstract, netlist and SPEF
 
 The hand-off views guide describes how each view is made and what the views
-leave out. Note in particular that no timing model of the scan shift mode is
-written, and that the LEF carries no antenna data.
+leave out. Note in particular that the LEF carries no antenna data. The
+shift models hold ``scan_en`` high for every arc except its own setup and
+hold checks, so your timer must not hold ``scan_en`` constant when it times
+the entry to and exit from shift.
 
 Outline and orientation
 -----------------------

@@ -4,7 +4,8 @@
 # netlist, in ps. The layout tool's timer writes the model and OpenSTA, the
 # timer of sign-off, reads both sides here. The two timers differ a little in
 # early cell delays: the largest gap seen was 8.7 ps, on the hold check of
-# m_axis_tready at the slow corner, and every other port agreed within 1 ps.
+# m_axis_tready at the slow corner in both modes, and every other port agreed
+# within 1 ps.
 set tolerance 10.0
 
 proc setting {name} {
@@ -63,9 +64,9 @@ proc read_port_constraints {path work} {
 
 # Setup and hold slack of every port bit, in ps, or "none" where no path
 # is timed or the port is not connected
-proc port_slacks {} {
+proc port_slacks {{names *}} {
     set slacks {}
-    foreach port [get_ports *] {
+    foreach port [get_ports $names] {
         set net [get_nets -quiet [get_full_name $port]]
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
             dict set slacks [get_full_name $port] {none none}
@@ -84,15 +85,74 @@ proc port_slacks {} {
     return $slacks
 }
 
+# Values that the constraints hold ports at
+proc port_cases {path} {
+    set cases {}
+    foreach line [split [read_text $path] \n] {
+        if {[regexp {^set_case_analysis (\S+) \[get_ports \{?([^\]\}]*)\}?\]} $line -> value names]} {
+            foreach port $names {
+                dict set cases $port $value
+            }
+        }
+    }
+    return $cases
+}
+
+# Pins that a net reaches through buffers and inverters, each with the level
+# that the net's level gives it
+proc reached_pins {net level} {
+    set reached {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            set next [expr {[get_property $master is_inverter] ? 1 - $level : $level}]
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            lappend reached {*}[reached_pins [get_nets -of_objects $output] $next]
+        } else {
+            lappend reached [list $pin $level]
+        }
+    }
+    return $reached
+}
+
+# Slacks of the lifted ports with the case analysis on the given ports or
+# pins taken off. The setup paths between the clocks go as well. Each clock
+# budgets such a port for its own registers, and a pair across the clocks
+# would come under the crossing bound, which ignores the clock latency that
+# the model folds into its checks.
+proc lifted_slacks {ports held} {
+    unset_case_analysis $held
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {[get_name $launch] ne [get_name $capture]} {
+                set_false_path -setup -from $launch -to $capture
+            }
+        }
+    }
+    return [port_slacks $ports]
+}
+
 set name [setting VIEWS_NAME]
+set mode [setting VIEWS_MODE]
 set corner [setting VIEWS_CORNER]
 set work [setting VIEWS_CHECK_WORK]
-set table $work/${name}_${corner}_netlist.txt
+set where "$name $mode $corner"
+set table $work/${name}_${mode}_${corner}_netlist.txt
 file mkdir $work
+
+# Ports that the mode holds by case analysis, and that the model still times
+set lifted [expr {[info exists ::env(VIEWS_LIFT)] ? $::env(VIEWS_LIFT) : {}}]
+set cases [port_cases [setting VIEWS_SDC]]
+foreach port $lifted {
+    if {![dict exists $cases $port] || [dict get $cases $port] ni {0 1}} {
+        stop "$where: [setting VIEWS_SDC] does not hold $port at 0 or 1"
+    }
+}
 
 # Netlist side: time the routed netlist with its parasitics
 if {[setting VIEWS_CHECK_SIDE] eq "netlist"} {
-    puts "check_views: $name $corner: timing the routed netlist"
+    puts "check_views: $where: timing the routed netlist"
     foreach library [setting VIEWS_LIBRARIES] {
         read_liberty $library
     }
@@ -109,7 +169,7 @@ if {[setting VIEWS_CHECK_SIDE] eq "netlist"} {
     foreach sdc [setting VIEWS_SDCS] {
         foreach {match kind object} [regexp -all -inline {\[get_(pins|ports|lib_cells) \{([^\}]*)\}\]} [read_text $sdc]] {
             if {[llength [get_$kind -quiet $object]] == 0} {
-                puts "check_views: $name $corner: [file tail $sdc] names $kind $object, which the netlist lacks"
+                puts "check_views: $where: [file tail $sdc] names $kind $object, which the netlist lacks"
                 incr missing
             } else {
                 incr found
@@ -117,23 +177,59 @@ if {[setting VIEWS_CHECK_SIDE] eq "netlist"} {
         }
     }
     if {$missing > 0} {
-        stop "$name $corner: $missing names of the constraints not found"
+        stop "$where: $missing names of the constraints not found"
     }
-    puts "check_views: $name $corner: $found names in the constraints found in the netlist"
+    puts "check_views: $where: $found names in the constraints found in the netlist"
 
     read_port_constraints [setting VIEWS_SDC] $work
     read_spef [setting VIEWS_SPEF]
 
+    # Hold the pins that each lifted port reaches instead of the port, and
+    # leave the clock gates' pins free. OpenSTA passes only the falling clock
+    # edge through the kit's clock gate when its enable is held at 1, because
+    # the gate's one conditional clock arc is a falling one, so the registers
+    # behind it would lose their clock.
+    set held {}
+    foreach port $lifted {
+        unset_case_analysis [get_ports $port]
+        set levels {0 {} 1 {}}
+        set gates 0
+        foreach reached [reached_pins [get_nets $port] [dict get $cases $port]] {
+            lassign $reached pin level
+            if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+                incr gates
+            } else {
+                dict lappend levels $level $pin
+            }
+        }
+        set pins [concat [dict get $levels 0] [dict get $levels 1]]
+        if {[llength $pins] == 0} {
+            stop "$where: $port reaches no pin to hold"
+        }
+        foreach level {0 1} {
+            if {[llength [dict get $levels $level]] > 0} {
+                set_case_analysis $level [dict get $levels $level]
+            }
+        }
+        lappend held {*}$pins
+        puts "check_views: $where: $port held at the [llength $pins] pins that it reaches, $gates clock gates left free"
+    }
+
+    set slacks [port_slacks]
+    if {[llength $lifted] > 0} {
+        puts "check_views: $where: case analysis of [join $lifted {, }] lifted for its own slacks"
+        set slacks [dict merge $slacks [lifted_slacks $lifted $held]]
+    }
     set channel [open $table w]
-    dict for {port values} [port_slacks] {
+    dict for {port values} $slacks {
         puts $channel "$port $values"
     }
     close $channel
-    puts "check_views: $name $corner: wrote $table"
+    puts "check_views: $where: wrote $table"
     exit 0
 }
 
-puts "check_views: $name $corner: comparing the views"
+puts "check_views: $where: comparing the views"
 
 # Read the signal pins of the abstract, and its supply pins
 read_lef [setting VIEWS_TECH_LEF]
@@ -217,10 +313,10 @@ foreach {label pins} [list abstract $lef_pins "pin table" $table_pins netlist $n
     set found 0
     dict for {pin direction} $lib_pins {
         if {![dict exists $pins $pin]} {
-            puts "check_views: $name $corner: $pin is in the timing model but not in the $label"
+            puts "check_views: $where: $pin is in the timing model but not in the $label"
             incr faults
         } elseif {[dict get $pins $pin] ne $direction} {
-            puts "check_views: $name $corner: $pin is $direction in the timing model but [dict get $pins $pin] in the $label"
+            puts "check_views: $where: $pin is $direction in the timing model but [dict get $pins $pin] in the $label"
             incr faults
         } else {
             incr found
@@ -228,19 +324,19 @@ foreach {label pins} [list abstract $lef_pins "pin table" $table_pins netlist $n
     }
     dict for {pin direction} $pins {
         if {![dict exists $lib_pins $pin]} {
-            puts "check_views: $name $corner: $pin is in the $label but not in the timing model"
+            puts "check_views: $where: $pin is in the $label but not in the timing model"
             incr faults
         }
     }
-    puts "check_views: $name $corner: $found pins agree between the timing model and the $label"
+    puts "check_views: $where: $found pins agree between the timing model and the $label"
 }
 if {[llength $lef_supplies] == 0} {
-    puts "check_views: $name $corner: the abstract has no supply pins"
+    puts "check_views: $where: the abstract has no supply pins"
     incr faults
 }
 
 # Wrap the model in a top with the block's ports
-set wrapper $work/${name}_${corner}_wrapper.v
+set wrapper $work/${name}_${mode}_${corner}_wrapper.v
 set channel [open $wrapper w]
 set ports [lmap {direction range port} $declarations {set port}]
 puts $channel "module views_check ([join $ports {, }]);"
@@ -262,7 +358,10 @@ foreach clock [all_clocks] {
     }
 }
 set model_slacks [port_slacks]
-set channel [open $work/${name}_${corner}_model.txt w]
+if {[llength $lifted] > 0} {
+    set model_slacks [dict merge $model_slacks [lifted_slacks $lifted [get_ports $lifted]]]
+}
+set channel [open $work/${name}_${mode}_${corner}_model.txt w]
 dict for {port values} $model_slacks {
     puts $channel "$port $values"
 }
@@ -277,45 +376,49 @@ set compared 0
 set untimed 0
 set worst {0.0 0.0}
 set left_out [lsort -unique [concat $clocks $bounded]]
-puts "check_views: $name $corner: clocks and ports under set_max_delay left out: [join $left_out {, }]"
+puts "check_views: $where: clocks and ports under set_max_delay left out: [join $left_out {, }]"
 dict for {port values} $netlist_slacks {
     if {$port in $left_out} {
         continue
     }
     if {![dict exists $model_slacks $port]} {
-        puts "check_views: $name $corner: $port is not a port of the timing model"
+        puts "check_views: $where: $port is not a port of the timing model"
         incr faults
         continue
     }
     foreach side {0 1} label {setup hold} {
         set real [lindex $values $side]
         set model [lindex [dict get $model_slacks $port] $side]
-        if {$real eq "none" && $model eq "none"} {
+        if {$real eq "none" && $model eq "none" && $port ni $lifted} {
             incr untimed
             continue
         }
         if {$real eq "none" || $model eq "none"} {
-            puts "check_views: $name $corner: $port $label slack is $real in the netlist and $model in the model"
+            puts "check_views: $where: $port $label slack is $real in the netlist and $model in the model"
             incr faults
             continue
         }
         set gap [expr {abs($model - $real)}]
+        if {$port in $lifted} {
+            puts [format "check_views: %s: %s %s slack %.1f ps in the netlist, %.1f ps in the model, without case analysis" \
+                $where $port $label $real $model]
+        }
         lset worst $side [expr {max([lindex $worst $side], $gap)}]
         incr compared
         if {$gap > $tolerance} {
-            puts [format "check_views: %s %s: %s %s slack %.1f ps in the netlist, %.1f ps in the model" \
-                $name $corner $port $label $real $model]
+            puts [format "check_views: %s: %s %s slack %.1f ps in the netlist, %.1f ps in the model" \
+                $where $port $label $real $model]
             incr faults
         }
     }
 }
 if {$compared == 0} {
-    stop "$name $corner: no port slack to compare"
+    stop "$where: no port slack to compare"
 }
-puts [format "check_views: %s %s: %d port slacks, setup within %.1f ps, hold within %.1f ps (limit %.1f ps), %d untimed on both sides" \
-    $name $corner $compared {*}$worst $tolerance $untimed]
+puts [format "check_views: %s: %d port slacks, setup within %.1f ps, hold within %.1f ps (limit %.1f ps), %d untimed on both sides" \
+    $where $compared {*}$worst $tolerance $untimed]
 
 if {$faults > 0} {
-    stop "$name $corner: $faults faults"
+    stop "$where: $faults faults"
 }
-puts "check_views: $name $corner: PASS"
+puts "check_views: $where: PASS"
