@@ -25,10 +25,16 @@ VIEWS_SDC_func ?= $(VIEWS_PROJECT)/flow/pdaf_func.sdc
 VIEWS_SDC_shift ?= $(VIEWS_PROJECT)/flow/pdaf_shift.sdc
 VIEWS_THREADS := 4
 
+# Ports whose case analysis each mode's model lifts to write their own arcs
+VIEWS_LIFT_func :=
+VIEWS_LIFT_shift := scan_en
+
 # A damaged copy for check-views to fail on: lef drops a pin of the
-# abstract, arc turns a setup check of the model into a hold check
+# abstract, arc and shift-arc turn a setup check of the functional or the
+# shift model into a hold check
 VIEWS_FAULT ?=
 VIEWS_FAULT_PIN ?= s_axis_tvalid
+VIEWS_FAULT_SHIFT_PIN ?= scan_in[0]
 
 # Cell libraries and extraction rules of the layout flow
 VIEWS_GOALS := views views-update check-views $(foreach design,pdaf pdaf_eco,views-$(design) check-views-$(design))
@@ -56,36 +62,48 @@ views_laypnr = @echo "views: $(1) $(2)"; \
 
 # Damage the copy of $(1)'s views in folder $(2) as VIEWS_FAULT asks
 views_comma := ,
+views_pattern = $(subst ],\],$(subst [,\[,$(1)))
 views_damage = $(if $(filter lef,$(VIEWS_FAULT)),sed -i '/^  PIN $(VIEWS_FAULT_PIN)$$/$(views_comma)/^  END $(VIEWS_FAULT_PIN)$$/d' $(2)/$(1).lef) \
-	$(if $(filter arc,$(VIEWS_FAULT)),sed -i '/pin("$(VIEWS_FAULT_PIN)")/$(views_comma)/^    }/s/setup_rising/hold_rising/' $(2)/$(1)_*.lib)
+	$(if $(filter arc,$(VIEWS_FAULT)),sed -i '/pin("$(call views_pattern,$(VIEWS_FAULT_PIN))")/$(views_comma)/^    }/s/setup_rising/hold_rising/' \
+		$(foreach corner,$(VIEWS_CORNERS),$(2)/$(1)_$(corner).lib)) \
+	$(if $(filter shift-arc,$(VIEWS_FAULT)),sed -i '/pin("$(call views_pattern,$(VIEWS_FAULT_SHIFT_PIN))")/$(views_comma)/^    }/s/setup_rising/hold_rising/' \
+		$(foreach corner,$(VIEWS_CORNERS),$(2)/$(1)_shift_$(corner).lib))
 
-# Check one corner of $(1), named by the shell's $$corner: OpenSTA times the
-# routed netlist, then OpenROAD compares the views and times the model
+# Stop when VIEWS_FAULT changed none of the copies
+views_damage_check = $(if $(VIEWS_FAULT),@for file in $(notdir $(VIEWS_TEXT_$(1))); do \
+		cmp -s $(2)/$$file $(VIEWS_DIR)/$(1)/$$file || exit 0; done; \
+	echo "check_views: FAIL VIEWS_FAULT=$(VIEWS_FAULT) changed no view of $(1)"; exit 1)
+
+# Model file of design $(1), mode $(2) and corner $(3)
+views_lib = $(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+
+# Check mode $(2) of $(1) at corner $(3): OpenSTA times the routed netlist,
+# then OpenROAD compares the views and times the model
 views_check_folder = $(VIEWS_WORK)/$(1)/check
-views_check_settings = VIEWS_NAME=$(1) VIEWS_CORNER=$$corner VIEWS_CHECK_WORK=$(views_check_folder) \
-	VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$$corner.spef \
-	VIEWS_SDC=$(views_check_folder)/$(1)_func.sdc VIEWS_LEF=$(views_check_folder)/$(1).lef \
+views_check_settings = VIEWS_NAME=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_CHECK_WORK=$(views_check_folder) \
+	VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(3).spef \
+	VIEWS_SDC=$(views_check_folder)/$(1)_$(2).sdc VIEWS_LEF=$(views_check_folder)/$(1).lef \
 	VIEWS_SDCS="$(foreach mode,$(VIEWS_MODES),$(views_check_folder)/$(1)_$(mode).sdc)" \
-	VIEWS_LIB=$(views_check_folder)/$(1)_$$corner.lib VIEWS_PINS=$(views_check_folder)/$(1)_pins.csv \
-	VIEWS_TECH_LEF=$(VIEWS_ORFS_TECH_LEF)
+	VIEWS_LIB=$(views_check_folder)/$(call views_lib,$(1),$(2),$(3)) VIEWS_PINS=$(views_check_folder)/$(1)_pins.csv \
+	VIEWS_LIFT="$(VIEWS_LIFT_$(2))" VIEWS_TECH_LEF=$(VIEWS_ORFS_TECH_LEF)
 views_check_corner = ( \
-	case $$corner in ss) libraries="$(VIEWS_LIBS_SS)";; tt) libraries="$(VIEWS_LIBS_TT)";; ff) libraries="$(VIEWS_LIBS_FF)";; esac; \
+	case $(3) in ss) libraries="$(VIEWS_LIBS_SS)";; tt) libraries="$(VIEWS_LIBS_TT)";; ff) libraries="$(VIEWS_LIBS_FF)";; esac; \
 	env $(views_check_settings) VIEWS_LIBRARIES="$$libraries" VIEWS_CHECK_SIDE=netlist \
 		$(STA) -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_PROJECT)/scripts/check_views.tcl \
-		> $(views_check_folder)/netlist_$$corner.log 2>&1 \
-		|| { tail -20 $(views_check_folder)/netlist_$$corner.log; echo "check_views: FAIL $(1) $$corner: netlist timing stopped"; exit 1; }; \
-	grep '^check_views:' $(views_check_folder)/netlist_$$corner.log; \
+		> $(views_check_folder)/netlist_$(2)_$(3).log 2>&1 \
+		|| { tail -20 $(views_check_folder)/netlist_$(2)_$(3).log; echo "check_views: FAIL $(1) $(2) $(3): netlist timing stopped"; exit 1; }; \
+	grep '^check_views:' $(views_check_folder)/netlist_$(2)_$(3).log; \
 	env $(views_check_settings) VIEWS_CHECK_SIDE=model \
 		$(OPENROAD) -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_PROJECT)/scripts/check_views.tcl \
-		> $(views_check_folder)/model_$$corner.log 2>&1; \
-	grep '^check_views:' $(views_check_folder)/model_$$corner.log \
-		|| { tail -20 $(views_check_folder)/model_$$corner.log; echo "check_views: FAIL $(1) $$corner: model check stopped"; }; \
-	grep -qx "check_views: $(1) $$corner: PASS" $(views_check_folder)/model_$$corner.log )
+		> $(views_check_folder)/model_$(2)_$(3).log 2>&1; \
+	grep '^check_views:' $(views_check_folder)/model_$(2)_$(3).log \
+		|| { tail -20 $(views_check_folder)/model_$(2)_$(3).log; echo "check_views: FAIL $(1) $(2) $(3): model check stopped"; }; \
+	grep -qx "check_views: $(1) $(2) $(3): PASS" $(views_check_folder)/model_$(2)_$(3).log )
 
 define views_design
 VIEWS_OUT_$(1) := $(VIEWS_DIR)/$(1)
 VIEWS_TEXT_$(1) := $$(VIEWS_OUT_$(1))/$(1).lef $$(VIEWS_OUT_$(1))/$(1)_pins.csv \
-	$$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_OUT_$(1))/$(1)_$$(corner).lib) \
+	$$(foreach mode,$(VIEWS_MODES),$$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_OUT_$(1))/$$(call views_lib,$(1),$$(mode),$$(corner)))) \
 	$$(foreach mode,$(VIEWS_MODES),$$(VIEWS_OUT_$(1))/$(1)_$$(mode).sdc)
 VIEWS_ALL_$(1) := $$(VIEWS_TEXT_$(1)) $$(VIEWS_OUT_$(1))/$(1).gds \
 	$$(VIEWS_OUT_$(1))/$(1).v $$(VIEWS_OUT_$(1))/$(1)_pg.v \
@@ -120,20 +138,29 @@ $$(VIEWS_OUT_$(1))/$(1)_%.sdc: $(VIEWS_WORK)/$(1)/6_final.odb $$(VIEWS_OUT_$(1))
 	$$(call views_laypnr,$(1),constraints_$$*,constraints.tcl,VIEWS_MODE=$$* SIGNOFF_MODE=$$* \
 		VIEWS_SDC=$$(VIEWS_SDC_$$*) VIEWS_SPEF=$$(VIEWS_OUT_$(1))/$(1)_ss.spef)
 
-$$(VIEWS_OUT_$(1))/$(1)_%.lib: $(VIEWS_WORK)/$(1)/6_final.odb $$(VIEWS_OUT_$(1))/$(1)_%.spef \
+$$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_OUT_$(1))/$(1)_$$(corner).lib): $$(VIEWS_OUT_$(1))/$(1)_%.lib: \
+		$(VIEWS_WORK)/$(1)/6_final.odb $$(VIEWS_OUT_$(1))/$(1)_%.spef \
 		$$(VIEWS_OUT_$(1))/$(1)_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_SCRIPTS)/common.tcl
-	$$(call views_laypnr,$(1),timing_model_$$*,timing_model.tcl,VIEWS_CORNER=$$* \
+	$$(call views_laypnr,$(1),timing_model_$$*,timing_model.tcl,VIEWS_CORNER=$$* VIEWS_MODE=func \
 		VIEWS_SDC=$$(VIEWS_OUT_$(1))/$(1)_func.sdc VIEWS_SPEF=$$(VIEWS_OUT_$(1))/$(1)_$$*.spef)
 
-# Check each corner's model against the routed netlist, on a damaged copy
-# when VIEWS_FAULT names one
+# The shift models lift the case analysis of scan_en for its own arcs only
+$$(foreach corner,$(VIEWS_CORNERS),$$(VIEWS_OUT_$(1))/$(1)_shift_$$(corner).lib): $$(VIEWS_OUT_$(1))/$(1)_shift_%.lib: \
+		$(VIEWS_WORK)/$(1)/6_final.odb $$(VIEWS_OUT_$(1))/$(1)_%.spef \
+		$$(VIEWS_OUT_$(1))/$(1)_shift.sdc $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_SCRIPTS)/common.tcl
+	$$(call views_laypnr,$(1),timing_model_shift_$$*,timing_model.tcl,VIEWS_CORNER=$$* VIEWS_MODE=shift \
+		VIEWS_LIFT="$(VIEWS_LIFT_shift)" VIEWS_SDC=$$(VIEWS_OUT_$(1))/$(1)_shift.sdc VIEWS_SPEF=$$(VIEWS_OUT_$(1))/$(1)_$$*.spef)
+
+# Check each mode's and corner's model against the routed netlist, on a
+# damaged copy when VIEWS_FAULT names one
 check-views-$(1): views-$(1)
 	@rm -rf $(VIEWS_WORK)/$(1)/check
 	@mkdir -p $(VIEWS_WORK)/$(1)/check
 	@cp $$(VIEWS_TEXT_$(1)) $(VIEWS_WORK)/$(1)/check/
 	$$(call views_damage,$(1),$(VIEWS_WORK)/$(1)/check)
-	@status=0; for corner in $(VIEWS_CORNERS); do $$(call views_check_corner,$(1)) || status=1; done; \
-		exit $$$$status
+	$$(call views_damage_check,$(1),$(VIEWS_WORK)/$(1)/check)
+	@status=0; $$(foreach mode,$(VIEWS_MODES),$$(foreach corner,$(VIEWS_CORNERS),\
+		$$(call views_check_corner,$(1),$$(mode),$$(corner)) || status=1;)) exit $$$$status
 endef
 
 $(foreach design,$(VIEW_DESIGNS),$(eval $(call views_design,$(design))))
