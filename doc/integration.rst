@@ -211,12 +211,12 @@ the M9 straps adds to it and must fit in the rest of the SoC's budget.
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (runs/005)
+   * - Figure (runs/008)
      - Value
    * - Static IR drop, worst rail, at TT
-     - 0.91% (6.4 mV), an estimate
+     - 0.82% (5.7 mV), an estimate
    * - Power on the sustained workload at TT
-     - 110.7 mW, an estimate
+     - 110.6 mW, an estimate
    * - Power assumed for each line SRAM
      - 5 mW, an estimate
 
@@ -248,34 +248,36 @@ Clocks
      - ISP control clock (200 MHz), asynchronous to ``clk``.
 
 The insertion delay below is the mean clock arrival at the block's registers,
-counted from the clock pin. The timing models carry the insertion delay as
-minimum and maximum clock tree path arcs, which your clock tree builder can
-balance against.
+counted from the clock pin, as ``make check-clocks`` measures it on the
+extracted layout. The timing models carry the insertion delay as minimum and
+maximum clock tree path arcs, which your clock tree builder can balance
+against. The figures in ``shift`` equal those in ``func`` at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 60 20 20
 
-   * - Figure (runs/005)
+   * - Figure (runs/008)
      - SS
-     - TT
      - FF
    * - ``clk`` insertion delay
-     - 359 ps
-     - 261 ps
-     - 205 ps
+     - 373.6 ps
+     - 208.2 ps
    * - ``ctl_clk`` insertion delay
-     - 97 ps
-     - 70 ps
-     - 54 ps
+     - 86.1 ps
+     - 47.6 ps
    * - ``clk`` skew between registers
-     - 36.7 ps
-     -
-     -
-   * - Largest offset of a ``clk`` port register from the mean arrival
-     - 19.8 ps
-     -
-     -
+     - 24.4 ps
+     - 29.4 ps
+   * - ``clk`` port registers (``s_axis``, ``m_axis``), earliest to latest
+     - 364.9 to 371.3 ps
+     - 203.3 to 217.9 ps
+   * - ``ctl_clk`` port registers (``reg``), earliest to latest
+     - 85.0 to 87.7 ps
+     - 46.2 to 49.2 ps
+   * - Line SRAM clock pins ahead of the ``clk`` register mean
+     - 39.6 ps
+     - 18.4 ps
 
 None of these figures rests on the SRAM's timing view, which is typical
 only. Paths that touch an SRAM are estimates inside the block, but no port
@@ -330,21 +332,21 @@ The constraints set each input and output delay against a
 ``-reference_pin``, the clock pin of the register whose arrival is nearest
 the mean clock arrival of its clock at all three corners. A budget therefore
 counts from the moment the clock edge reaches the block's registers, not from
-the edge at the ``clk`` pin. The port registers arrive within 19.8 ps of that
-mean at SS.
+the edge at the ``clk`` pin. The port registers arrive within 8.7 ps of that
+mean at SS and 9.7 ps at FF.
 
 For the top this means that the 613 ps of ``s_axis_*`` belong to the path
 outside the block, from the clock edge at your launching register to the
 block's input pin, or from the block's output pin to your capturing
 register. That holds when your tree delivers the edge to your registers at
 the same time as to the block's registers, which is the case when the
-``clk`` pin is fed earlier by the block's insertion delay (359 ps at SS). If
+``clk`` pin is fed earlier by the block's insertion delay (373.6 ps at SS). If
 you balance the ``clk`` pin against the clock pins of your registers
 instead, the block's registers run late by the insertion delay. Inputs then
 gain that time for setup, but the block's hold checks, which assume that no
 input changes before the edge reaches its registers, can fail. Outputs lose
-the time, so at SS the ``m_axis_*`` outputs would keep 424 - 359 = 65 ps
-outside the block. The same applies to ``ctl_clk`` with its 97 ps. Because the timing models count from the clock
+the time, so at SS the ``m_axis_*`` outputs would keep 424 - 374 = 50 ps
+outside the block. The same applies to ``ctl_clk`` with its 86 ps. Because the timing models count from the clock
 pins, timing the top with them gives the right result in either case.
 
 Resets and the register port
@@ -419,7 +421,7 @@ through it, so a chain inverts when its length is odd.
    :header-rows: 1
    :widths: 20 20 20 40
 
-   * - Chain (runs/005)
+   * - Chain (runs/008)
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
@@ -438,9 +440,8 @@ through it, so a chain inverts when its length is odd.
 
 The layout flow writes the order of each chain and its inversion to
 ``scan_chains.txt`` beside the final database
-(``build/flow/results/asap7/pdaf/base/``). The timing models cover the
-functional mode only. To time scan shift at the top, use the block's netlist
-and parasitics with ``pdaf_shift.sdc``.
+(``build/flow/results/asap7/pdaf/base/``). To time scan shift at the top,
+use the shift-mode timing models (``pdaf_shift_ss.lib`` and the others).
 
 ECO build
 ---------
@@ -459,10 +460,10 @@ Use the views in ``views/pdaf_eco/`` and ``build/views/pdaf_eco/``. Their
 files are named ``pdaf_eco``, but the LEF macro, the Liberty cell and the
 netlist module are all still ``pdaf``, so they replace the frozen views
 without a change to your netlist. For the same reason one SoC netlist cannot
-hold both builds side by side. The ECO's sign-off (runs/006) gives the same
-insertion delay at SS as the frozen design (359 ps), 37.0 ps of skew and
-20.1 ps of port skew, and its timing models were written from its own
-routed layout.
+hold both builds side by side. The ECO's clock figures (``make
+check-clocks``, runs/008) equal the frozen design's within 0.5 ps: 373.7 ps
+of insertion delay and 23.9 ps of skew at SS, 208.3 ps and 29.4 ps at FF.
+Its timing models were written from its own routed layout.
 
 The ECO adds one scan flop to one of the shortest ``clk`` chains, which then
 has 856 flops and no longer inverts. The ECO's chain order is in

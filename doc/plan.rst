@@ -725,11 +725,13 @@ so the ECO copies only the fan-in cones of ``u_in.wr_odd`` and of the 64
 changed ``stage_data`` bits into the routed database. The new flop is swapped
 to a scan flop and joins the shortest chain of its clock, in front of the
 nearest flop there. The 64 new paths into ``stage_data`` replace the old
-ones, so the 16 hold buffers on the old paths are removed, and the repair on
+ones, so the hold buffers on the old paths are removed, and the repair on
 the routed wires pads the new ones at the frozen flow's 5 ps hold margin
-(about 70 hold buffers). The ECO's own targets therefore allow 68 to 150
-added cells (the patch's 68 and the repair) and at most 20 removed cells.
-Filler cells are not counted.
+(about 70 hold buffers). The number of removed buffers follows the frozen
+layout's hold repair: 16 on the layout of release 1.0 and 52 on that of
+release 1.1. The ECO's own targets therefore allow 68 to 150 added cells
+(the patch's 68 and the repair) and at most 60 removed cells. Filler cells
+are not counted.
 
 The ECO is a scripted stage on the signed-off routed database with its RTL
 and testbench changes as patches in eco/. It keeps the outline, the pins, the

@@ -80,3 +80,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,923, 10,934 (ECO)
+   * - 008
+     - sign-off and ECO sign-off, GDS, new pin plan
+     - b7ec48c
+     - +25.4, +25.3 (ECO)
+     - 0
+     - +16.8, +16.8 (ECO)
+     - 0
+     - 0
+     - 10,897, 10,905 (ECO)

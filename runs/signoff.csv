@@ -18,16 +18,16 @@ pdaf,wire_length_um,526278
 pdaf_eco,bench_block_period_cycles,64
 pdaf_eco,bench_lens_per_kcycle,1000
 pdaf_eco,bench_record_latency_cycles,75
-pdaf_eco,cell_area_um2,10933.5
+pdaf_eco,cell_area_um2,10905.2
 pdaf_eco,core_area_um2,71419.1
 pdaf_eco,die_area_um2,73809.8
 pdaf_eco,excepted_endpoints,940
 pdaf_eco,exceptions,14
-pdaf_eco,hold_slack_ns,0.016596
+pdaf_eco,hold_slack_ns,0.016755
 pdaf_eco,max_delays_ns,0.943
 pdaf_eco,period_ns,0.943
-pdaf_eco,power_mw,110.697
-pdaf_eco,setup_slack_ns,0.019307
+pdaf_eco,power_mw,110.634
+pdaf_eco,setup_slack_ns,0.025272
 pdaf_eco,synth_cells,59953
 pdaf_eco,timed_endpoints,57594
-pdaf_eco,wire_length_um,532869
+pdaf_eco,wire_length_um,528806
