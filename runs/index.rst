@@ -89,3 +89,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,897, 10,905 (ECO)
+   * - 009
+     - release, both levels from a clean checkout
+     - ce1dbbc
+     - +25.4, +25.3 (ECO)
+     - 0
+     - +16.8, +16.8 (ECO)
+     - 0
+     - 0
+     - 10,897, 10,905 (ECO)

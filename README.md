@@ -25,11 +25,13 @@ part, which swaps the bottom photodiode pair back on odd frame lines
 routed database of `pdaf` with its RTL and testbench changes as patches in
 `eco/`.
 
-Both designs are **signed off** on the pin plan of release 1.1: `pdaf` and
-`pdaf_eco` by their whole sign-off runs with `--record` on the layouts built
-from commit b7ec48c, each with every own script passing on its layout
-([runs/008](runs/008-pin-plan.rst)). `signoff/pending` is empty. The
-release run of both levels from a clean checkout follows.
+**Release 1.1 is commit ce1dbbc.** A clean checkout of it, built and signed
+off by `make signoff` with `--release`, gives SIGNOFF PASS for `pdaf` and
+`pdaf_eco` with every own script passing on both layouts
+([runs/009](runs/009-release.rst)). Both designs were first signed off with
+their figures recorded on the layouts of commit b7ec48c
+([runs/008](runs/008-pin-plan.rst)), and the release run repeated those
+figures. `signoff/pending` is empty.
 
 Release 1.1 differs from release 1.0 in the layout and the hand-off, not in
 the RTL, the outline or the macro placement:
@@ -47,7 +49,8 @@ the RTL, the outline or the macro placement:
   hold buffers removed (16 in release 1.0), none moved.
 
 The figures below come from the sign-off runs of commit b7ec48c and its ECO
-([runs/008](runs/008-pin-plan.rst)).
+([runs/008](runs/008-pin-plan.rst)), which the release run of ce1dbbc
+repeated ([runs/009](runs/009-release.rst)).
 
 | Target | Limit | `pdaf` | `pdaf_eco` |
 |---|---|---|---|
