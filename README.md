@@ -144,7 +144,7 @@ placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the equivalence
 proof of the placed netlist; the layout check; and `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 8ccdfb9 passed in 14.0 minutes, beside a sign-off run.
+A dry run of `bash .ci/run` on a clean clone of 1139f03 passed in 8.9 minutes.
 
 ## Repository
 
