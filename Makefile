@@ -90,6 +90,54 @@ check-clocks:
 	rm -f $(CLOCKS_WORK)/truncated.spef; \
 	exit $$status
 
+# Hold buffers of a final netlist by the class of the endpoint that they
+# pad, held to at most half of release 1.1's 8,178 (runs/010)
+HOLD_BUFFERS_NAME ?= pdaf
+HOLD_BUFFERS_NETLIST ?= $(RESULTS_DIR)/6_final.v
+HOLD_BUFFERS_LIMIT ?= 4089
+HOLD_BUFFERS_OUT ?= $(BUILD)/hold-buffers
+HOLD_BUFFERS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef)
+
+.PHONY: check-hold-buffers
+check-hold-buffers:
+	@mkdir -p $(HOLD_BUFFERS_OUT)
+	@NETLIST=$(HOLD_BUFFERS_NETLIST) LEF_FILES="$(HOLD_BUFFERS_LEFS)" HOLD_BUFFERS_NAME=$(HOLD_BUFFERS_NAME) \
+		HOLD_BUFFERS_LIMIT=$(HOLD_BUFFERS_LIMIT) HOLD_BUFFERS_CSV=$(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).csv \
+		openroad -no_splash -exit scripts/count_hold_buffers.tcl > $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log 2>&1; \
+	code=$$?; \
+	grep '^count_hold_buffers:' $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log; \
+	if [ $$code -ne 0 ] || [ "$$(tail -n 1 $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log)" != "count_hold_buffers: PASS" ]; then \
+		grep -q '^count_hold_buffers: FAIL' $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log || { tail -n 20 $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log; \
+			echo "count_hold_buffers: FAIL $(HOLD_BUFFERS_NAME): session stopped"; }; \
+		exit 1; \
+	fi
+
+# Hold slack of the endpoints near a miss, by class, at one corner in the
+# functional mode: on a layout's extracted parasitics, or with HOLD_SPEF =
+# estimate on wires estimated from placement as the clock tree stage does
+HOLD_LAYOUT ?= $(RESULTS_DIR)/6_final.def
+HOLD_SPEF ?= $(RESULTS_DIR)/6_final.spef
+HOLD_CORNER ?= ff
+HOLD_CSV ?= $(HOLD_BUFFERS_OUT)/slack_$(HOLD_CORNER).csv
+
+.PHONY: hold-by-class
+hold-by-class:
+	@mkdir -p $(dir $(HOLD_CSV))
+	@$(FLOW_ORFS) print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-TECH_LEF \
+		print-SC_LEF print-ADDITIONAL_LEFS print-PLATFORM_DIR 2>&1 \
+		| sed -n 's/^\([A-Z0-9_]*\): \(.*\)$$/\1="\2"/p' > $(HOLD_CSV).orfs.sh
+	@. $(HOLD_CSV).orfs.sh; \
+	case $(HOLD_CORNER) in ss) libraries="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; \
+		ff) libraries="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; *) echo "hold_by_class: FAIL corner $(HOLD_CORNER)"; exit 1;; esac; \
+	HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=$(HOLD_CORNER) HOLD_CSV=$(HOLD_CSV) \
+		HOLD_SDC=$(CURDIR)/flow/pdaf_func.sdc HOLD_LIBRARIES="$$libraries" HOLD_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+		PLATFORM_DIR=$$PLATFORM_DIR openroad -no_splash -threads 4 -exit scripts/hold_by_class.tcl > $(HOLD_CSV:.csv=.log) 2>&1; \
+	code=$$?; \
+	grep '^hold_by_class:' $(HOLD_CSV:.csv=.log); \
+	[ $$code -eq 0 ] && [ "$$(tail -n 1 $(HOLD_CSV:.csv=.log))" = "hold_by_class: PASS" ]
+
 # Worst port paths of a final layout at SS and FF, for the run records
 PORTS_NETLIST ?= $(RESULTS_DIR)/6_final.v
 PORTS_SPEF ?= $(RESULTS_DIR)/6_final.spef
@@ -124,6 +172,7 @@ signoff: gds
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
+	$(MAKE) --no-print-directory check-hold-buffers HOLD_BUFFERS_NAME=pdaf HOLD_BUFFERS_NETLIST=$(RESULTS_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf CLOCKS_LAYOUT=$(RESULTS_DIR)/6_final.def \
 		CLOCKS_SPEF=$(RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory check-layout-final
@@ -132,6 +181,7 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-fourstate
 	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(abspath $(ECO_RESULTS_DIR)) SCAN_DIR=$(BUILD)/eco/scan
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(ECO_RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
+	$(MAKE) --no-print-directory check-hold-buffers HOLD_BUFFERS_NAME=pdaf_eco HOLD_BUFFERS_NETLIST=$(ECO_RESULTS_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf_eco CLOCKS_LAYOUT=$(ECO_RESULTS_DIR)/6_final.def \
 		CLOCKS_SPEF=$(ECO_RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory eco-check-layout
