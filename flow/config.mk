@@ -59,18 +59,27 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Repair: keep 20 ps of hold in hand, since the line SRAM inputs need 50 ps
-# and wires are only estimated until routing
-export HOLD_SLACK_MARGIN = 20
+# Repair: keep 5 ps of hold in hand on estimated wires. On release 1.1's
+# layout without padding, 25 endpoints at FF that the clock tree stage's
+# estimate gave 5 ps or more missed on the routed extraction, and none of
+# the line SRAM or flop D endpoints; the routed repair takes those (runs/010).
+# The 20 ps kept before padded 5,500 endpoints that met hold. Keep 20 ps of
+# setup in hand: with 0, hold padding on the m_axis_tready fan-out took
+# setup at SS from +12.5 ps at the clock tree stage to -6.3 ps routed.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
 
 # Clock tree: the line SRAMs join the register tree after it is built, each
-# through a buffer of its own, 40 ps ahead of the flops, to cover their 50 ps
-# input hold. The stock repair after the tree is skipped, because the port
-# budgets must be read again first.
+# through a buffer of its own, ahead of the flops, to cover their 50 ps
+# input hold. The lead is aimed at SS, and the FF lead is about half of it:
+# 40 ps at SS gave 18 ps at FF, and the SRAM inputs took 4,100 hold buffers,
+# so 85 ps at SS aims at about 40 at FF (runs/010). The scan chains are
+# ordered again, leaf by leaf, once the tree is built. The stock repair after
+# the tree is skipped, because the port budgets must be read again first.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_SDC_FILE = $(SDC_FILE)
-export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_LEAD = 85
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Bound the skew to the 30 ps that the port budgets allow around the mean
 # arrival, and aim the clock-pin slew at the slow corner at the 60 ps limit

@@ -30,8 +30,10 @@ foreach net [clock_tree_nets clk] {
 puts "cts: [llength $candidates] buffered clock nets to choose from"
 
 # Give each line SRAM a buffer of its own beside its clock pin, fed from the
-# nearest tree net that arrives 15 to 45 ps before the aim, which leaves
-# room for the buffer and its wire
+# nearest tree net that arrives 15 to 150 ps before the aim, which leaves
+# room for the buffer and its wire. This first choice only measures what the
+# buffer and its wire take; the tree's levels leave gaps of tens of ps, so
+# the window is wide.
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
 set sram_buffers {}
@@ -43,7 +45,7 @@ foreach pin $::sram_clock_pins {
     set best {}
     foreach candidate $candidates {
         lassign $candidate net net_x net_y arrival
-        if {$arrival < $target - 45 || $arrival > $target - 15} {
+        if {$arrival < $target - 150 || $arrival > $target - 15} {
             continue
         }
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
@@ -52,7 +54,7 @@ foreach pin $::sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no clock net arrives 15 to 45 ps before [format %.1f $target] ps"
+        error "cts: no clock net arrives 15 to 150 ps before [format %.1f $target] ps"
     }
     lassign $best distance source arrival
 
@@ -112,6 +114,9 @@ foreach entry $sram_buffers {
     puts [format "cts: %s clock pin at %.1f ps" [$inst getName] \
         [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
 }
+
+# Order the scan chains again, leaf by leaf, now that the tree is built
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Buffer each output port that the scan stitch moved onto a flop output
 set port_buffer [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
