@@ -239,13 +239,25 @@ lappend new_chains {*}[order_by_leaf [lindex $chains 15] [list [llength [lindex 
 set after [chain_figures $new_chains]
 
 # Note each chain's head net (the net on its first SI) and the pin that
-# takes its tail to scan_out: the port itself, or the input of the first
-# cell between the last flop and the port
+# takes its tail to scan_out: the input of the first cell between the last
+# flop and the port whose path to the port serves nothing else, or the port
+# itself where the net before it has other loads. A pin on a net that other
+# loads share would take them along to the new tail.
+proc net_loads {net} {
+    set loads [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc tail_pin {block chain tail_net} {
     set pin [$block findBTerm "scan_out\[$chain\]"]
     for {set steps 0} {$steps < 100} {incr steps} {
         set net [$pin getNet]
-        if {$net eq $tail_net} {
+        if {$net eq $tail_net || [net_loads $net] > 1} {
             return $pin
         }
         set driver ""
