@@ -217,7 +217,7 @@ ci-signoff-eco: eco-src
 	signoff run signoff/pdaf_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco
 
 # Everything CI runs on a landing
-ci: ci-signoff ci-signoff-eco fourstate place equivalence check-layout scan-sim early
+ci: ci-signoff ci-signoff-eco fourstate place equivalence equivalence-restitch check-layout scan-sim early
 
 include tools/sim.mk
 include tools/flow.mk
