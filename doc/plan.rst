@@ -507,8 +507,14 @@ Full scan uses sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``,
 ``scan_en``). Chains 0 to 14 hold the core-clock flops, balanced in length,
 and chain 15 the control-clock flops. The flops are swapped to scan flops
 after the floorplan and stitched by location after the first global
-placement. No chain ends on a synchronizer's first stage. In the RTL
-``scan_out`` is tied to 0.
+placement. Once the clock tree is built the chains are ordered again leaf
+by leaf: each chain keeps its clock and its length, the leaves of a clock
+are taken west to east by their centroid and cut into its chains, and the
+flops of one leaf follow each other. A link between two leaves carries their
+skew into the scan flop's SI hold check, so only the links from one leaf to
+the next need hold padding (500 of 12,924 links on release 1.2, against
+5,026 with the order by location; runs/010). No chain ends on a
+synchronizer's first stage. In the RTL ``scan_out`` is tied to 0.
 
 Floorplan
 ---------
@@ -540,7 +546,7 @@ core margin), and it stays fixed for the ECO.
      - Packer and slot claims, correlator lanes, tensor, solve, with the
        rotation muxes and the write staging at the mouths of the channels
    * - channels between macro pairs
-     - Slices, the macros' hold buffers and the write-data fan-out
+     - Slices, the macros' clock buffers and the write-data fan-out
    * - west region, 45 um
      - Input flops and ``s_axis_tready``'s flop in a strip at the pins
    * - east region, 45 um
@@ -571,7 +577,7 @@ check repeats it on the routed design.
 
 In each band the macros stand in five mirrored pairs (MY then R0) with their
 pins facing a shared channel of about 16 um, and the pairs abut back to back.
-Each channel holds the two slices, the macros' hold buffers and the
+Each channel holds the two slices, the macros' clock buffers and the
 write-data fan-out. Each residue class's five macros sit together, so each
 class's rotation mux sits in the centre band beside its macros.
 
@@ -662,10 +668,23 @@ estimate, so 100 mW of about 150 mW at the typical corner.
 Clocking
 ~~~~~~~~
 
-The macros' clock pins hang on their own branch, launched about 40 ps ahead
-of the register sinks, to cover the 50 ps macro hold and to give the read
-path the same time. Timing that rests on the macro's typical-only view is an
-estimate and carries a 10% derate.
+The macros' clock pins hang on their own branch, launched ahead of the
+register sinks to cover the 50 ps macro hold and to give the read path the
+same time. The lead is aimed at SS, and at FF, where hold binds, it is
+about half as long: release 1.1 aimed at 40 ps and led by 39.6 ps at SS but
+18.4 ps at FF, and the paths into the macros then took half of its 8,178
+hold buffers. The aim is 85 ps at SS, about 40 ps at FF. The cost falls on
+the write paths into the macros, which have several hundred ps of setup to
+spare. Timing that rests on the macro's typical-only view is an estimate
+and carries a 10% derate.
+
+Hold repair keeps 5 ps in hand on estimated wires, at the clock tree and
+at global routing, and the repair on the routed extraction takes what the
+estimate missed. On release 1.1's layout without padding, the clock tree
+stage's estimate gave 5 ps or more to 25 endpoints at FF that missed on the
+routed extraction, all scan links, and to no macro or flop D endpoint
+(runs/010). Repair keeps 20 ps of setup in hand on estimated wires, since
+hold padding on ports' fan-out can take setup that the estimate shows.
 
 ECO
 ---
@@ -726,12 +745,12 @@ changed ``stage_data`` bits into the routed database. The new flop is swapped
 to a scan flop and joins the shortest chain of its clock, in front of the
 nearest flop there. The 64 new paths into ``stage_data`` replace the old
 ones, so the hold buffers on the old paths are removed, and the repair on
-the routed wires pads the new ones at the frozen flow's 5 ps hold margin
-(about 70 hold buffers). The number of removed buffers follows the frozen
-layout's hold repair: 16 on the layout of release 1.0 and 52 on that of
-release 1.1. The ECO's own targets therefore allow 68 to 150 added cells
-(the patch's 68 and the repair) and at most 60 removed cells. Filler cells
-are not counted.
+the routed wires pads the new ones at the frozen flow's 5 ps hold margin.
+The counts follow the frozen layout's hold repair: 16 removed buffers on the
+layout of release 1.0, 52 on that of release 1.1 (with about 70 cells of
+repair) and 3 on that of release 1.2 (with 19). The ECO's own targets
+therefore allow 68 to 150 added cells (the patch's 68 and the repair) and at
+most 60 removed cells. Filler cells are not counted.
 
 The ECO is a scripted stage on the signed-off routed database with its RTL
 and testbench changes as patches in eco/. It keeps the outline, the pins, the

@@ -65,32 +65,31 @@ reason = "held stable by the handshake; the core reads them only on the synchron
 [power]
 workload = "test=workload"
 
-# Layout kept from the frozen design. The patch removes the 11 cells that
-# drove only the inputs that it replaces (hold buffers, repair inverters and
-# gates of the old input logic), and adds the parity flop u_in.wr_odd as a
-# new sink of the clock tree, on the leaf net of a nearby flop.
+# Layout kept from the frozen design. The patch removes 3 hold buffers,
+# whose paths into u_linebuf.stage_data now start at the new swap
+# multiplexers, and adds the parity flop u_in.wr_odd as a new sink of the
+# clock tree, on the leaf net of a nearby flop.
 [frozen]
 start = "build/flow/results/asap7/pdaf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "hold12867", "u_in._2620_", "u_linebuf._25647_", "u_linebuf._26447_", "u_linebuf._32698_",
-    "u_reg_port._407_", "u_regs._0961_", "hold12630", "rebuffer9832", "rebuffer6158", "hold12292",
-    "u_in.wr_odd$_DFF_P_",
+    "hold12204", "hold11964", "hold11532", "u_in.wr_odd$_DFF_P_",
 ]
-reason = "the ECO patches the routed frozen layout in place: it removes the 11 cells that drove only the replaced staging inputs, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
+reason = "the ECO patches the routed frozen layout in place: the swap multiplexers take the place of 3 hold buffers on the old staging paths, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
 
 # Size of the patch: 64 swap multiplexers, the parity flop, its AND gate
 # and two inverters on the select, then the cells of timing repair, most of
-# them hold padding on the new staging paths (about 70 on release 1.1, 13
+# them hold padding on the new staging paths (about 70 on release 1.1, 19
 # on release 1.2)
 [[goal]]
 figure = "cells_added"
 min = 68
 max = 150
 
-# Cells removed: the cells that fed only the replaced inputs. Their number
-# follows the frozen layout's hold repair (16 on release 1.0, 52 on release
-# 1.1, 11 on release 1.2), so the bound leaves room for a later frozen layout.
+# Cells removed: the hold buffers that fed only the replaced staging inputs.
+# Their number follows the frozen layout's hold repair (16 on release 1.0,
+# 52 on release 1.1, 3 on release 1.2), so the bound leaves room for a later
+# frozen layout.
 [[goal]]
 figure = "cells_removed"
 max = 60
