@@ -238,57 +238,18 @@ set new_chains [order_by_leaf $core_flops [lmap flops $core_chains {llength $flo
 lappend new_chains {*}[order_by_leaf [lindex $chains 15] [list [llength [lindex $chains 15]]]]
 set after [chain_figures $new_chains]
 
-# Note each chain's head net (the net on its first SI) and the pin that
-# takes its tail to scan_out: the input of the first cell between the last
-# flop and the port whose path to the port serves nothing else, or the port
-# itself where the net before it has other loads. A pin on a net that other
-# loads share would take them along to the new tail.
-proc net_loads {net} {
-    set loads [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}}]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
-proc tail_pin {block chain tail_net} {
-    set pin [$block findBTerm "scan_out\[$chain\]"]
-    for {set steps 0} {$steps < 100} {incr steps} {
-        set net [$pin getNet]
-        if {$net eq $tail_net || [net_loads $net] > 1} {
-            return $pin
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        set inputs {}
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            break
-        }
-        set pin [lindex $inputs 0]
-    }
-    restitch_error "cannot find the pin that takes chain $chain to scan_out\[$chain\]"
-}
-
+# Note each chain's head net (the net on its first SI). Each scan_out port
+# moves itself to the new last flop's QN: a cell between the old last flop
+# and the port may be shared with other loads, or one of a pair of repair
+# inverters, and moving its input would take those loads along or change
+# the chain's polarity. The cells that then drive nothing are removed, and
+# the clock tree stage buffers the port again.
 set heads {}
 set tails {}
 set chain 0
 foreach flops $chains {
     lappend heads [[[lindex $flops 0] findITerm SI] getNet]
-    lappend tails [tail_pin $block $chain [[[lindex $flops end] findITerm QN] getNet]]
+    lappend tails [$block findBTerm "scan_out\[$chain\]"]
     incr chain
 }
 
@@ -311,17 +272,8 @@ foreach flops $new_chains head $heads tail $tails {
     }
     if {[$tail getNet] ne $net} {
         lappend old_nets [[$tail getNet] getName]
-        if {[string match *dbITerm* $tail]} {
-            set inst [$tail getInst]
-            set keep [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $tail disconnect
-            $tail connect $net
-            $inst setDoNotTouch $keep
-        } else {
-            $tail disconnect
-            $tail connect $net
-        }
+        $tail disconnect
+        $tail connect $net
     }
 }
 foreach name [lsort -unique $old_nets] {
