@@ -62,14 +62,15 @@ eqcheck:
 equivalence: eqcheck
 
 # The scan chains' second order (flow/scan_restitch.tcl, which the flow runs
-# after the clock tree) applied to the placed database and proved equal to
-# the RTL, since CI stops before the tree. On a placed database the leaves
-# are the clock gates' nets and the root net, so the order differs from the
-# flow's; the proof covers the rewiring, which is the same.
+# after the clock tree) applied to the placed database, since CI stops
+# before the tree, then proved equal to the RTL. On a placed database the
+# leaves are the clock gates' nets and the root net, so the order differs
+# from the flow's; the rewiring is the same. The top Makefile's
+# check-restitch also flushes the chains of this database.
 RESTITCH_DIR = $(realpath $(EQCHECK_PROJECT)/build)/restitch
 
-.PHONY: equivalence-restitch
-equivalence-restitch: place
+.PHONY: restitch-placed equivalence-restitch
+restitch-placed: place
 	@test -n "$(realpath $(EQCHECK_PROJECT)/build)" || { echo "eqcheck: build/ does not exist"; exit 1; }
 	rm -rf $(RESTITCH_DIR) && mkdir -p $(RESTITCH_DIR)
 	ODB_FILE=$(RESULTS_DIR)/3_place.odb OUT_ODB=$(RESTITCH_DIR)/restitched.odb \
@@ -77,5 +78,7 @@ equivalence-restitch: place
 		laypnr -no_splash -exit $(EQCHECK_HOME)/restitch.tcl > $(RESTITCH_DIR)/restitch.log 2>&1 \
 		|| { tail -20 $(RESTITCH_DIR)/restitch.log; exit 1; }
 	@grep '^scan_restitch: [0-9l]' $(RESTITCH_DIR)/restitch.log
+
+equivalence-restitch: restitch-placed
 	$(MAKE) --no-print-directory eqcheck EQCHECK_ODB=$(RESTITCH_DIR)/restitched.odb \
 		EQCHECK_DIR=$(realpath $(EQCHECK_PROJECT)/build)/eqcheck-restitch

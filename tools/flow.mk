@@ -33,7 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 # Read the ORFS settings that the steps need, afresh on each call that builds
-FLOW_GOALS := synth floorplan place picture picture-routed all early eqcheck equivalence-restitch check-layout ci do-gatesyn \
+FLOW_GOALS := synth floorplan place picture picture-routed all early eqcheck equivalence-restitch restitch-placed check-restitch check-layout ci do-gatesyn \
 	cts grt route final gds signoff
 FLOW_VARIABLES := RESULTS_DIR DESIGN_NAME VERILOG_FILES SDC_FILE SLOW_LIB_FILES \
 	DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR TIEHI_CELL_AND_PORT \
