@@ -216,8 +216,15 @@ eco-fourstate: eco-src
 ci-signoff-eco: eco-src
 	signoff run signoff/pdaf_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco
 
+# The scan chains' second order applied to the placed database: proved
+# equal to the RTL, and every chain flushed in the order it writes
+.PHONY: check-restitch
+check-restitch: equivalence-restitch
+	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/restitch/restitched.odb \
+		SCAN_CHAINS=$(BUILD)/restitch/scan_chains.txt SCAN_DIR=$(BUILD)/restitch/scan
+
 # Everything CI runs on a landing
-ci: ci-signoff ci-signoff-eco fourstate place equivalence equivalence-restitch check-layout scan-sim early
+ci: ci-signoff ci-signoff-eco fourstate place equivalence check-restitch check-layout scan-sim early
 
 include tools/sim.mk
 include tools/flow.mk
