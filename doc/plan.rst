@@ -748,7 +748,7 @@ ones, so the hold buffers on the old paths are removed, and the repair on
 the routed wires pads the new ones at the frozen flow's 5 ps hold margin.
 The counts follow the frozen layout's hold repair: 16 removed buffers on the
 layout of release 1.0, 52 on that of release 1.1 (with about 70 cells of
-repair) and 3 on that of release 1.2 (with 19). The ECO's own targets
+repair) and 4 on that of release 1.2 (with 29). The ECO's own targets
 therefore allow 68 to 150 added cells (the patch's 68 and the repair) and at
 most 60 removed cells. Filler cells are not counted.
 

@@ -65,7 +65,7 @@ reason = "held stable by the handshake; the core reads them only on the synchron
 [power]
 workload = "test=workload"
 
-# Layout kept from the frozen design. The patch removes 3 hold buffers,
+# Layout kept from the frozen design. The patch removes 4 hold buffers,
 # whose paths into u_linebuf.stage_data now start at the new swap
 # multiplexers, and adds the parity flop u_in.wr_odd as a new sink of the
 # clock tree, on the leaf net of a nearby flop.
@@ -73,13 +73,13 @@ workload = "test=workload"
 start = "build/flow/results/asap7/pdaf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "hold12204", "hold11964", "hold11532", "u_in.wr_odd$_DFF_P_",
+    "hold13113", "hold12607", "hold12606", "hold11818", "u_in.wr_odd$_DFF_P_",
 ]
-reason = "the ECO patches the routed frozen layout in place: the swap multiplexers take the place of 3 hold buffers on the old staging paths, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
+reason = "the ECO patches the routed frozen layout in place: the swap multiplexers take the place of 4 hold buffers on the old staging paths, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
 
 # Size of the patch: 64 swap multiplexers, the parity flop, its AND gate
 # and two inverters on the select, then the cells of timing repair, most of
-# them hold padding on the new staging paths (about 70 on release 1.1, 19
+# them hold padding on the new staging paths (about 70 on release 1.1, 29
 # on release 1.2)
 [[goal]]
 figure = "cells_added"
@@ -88,7 +88,7 @@ max = 150
 
 # Cells removed: the hold buffers that fed only the replaced staging inputs.
 # Their number follows the frozen layout's hold repair (16 on release 1.0,
-# 52 on release 1.1, 3 on release 1.2), so the bound leaves room for a later
+# 52 on release 1.1, 4 on release 1.2), so the bound leaves room for a later
 # frozen layout.
 [[goal]]
 figure = "cells_removed"
