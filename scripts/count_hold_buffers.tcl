@@ -253,7 +253,7 @@ foreach inst $buffers {
                 continue
             }
             dict set first_pins "[$load getName]/[[$iterm getMTerm] getName]" \
-                "[regsub {_ASAP7_75t_.*$} [[$load getMaster] getName] {}]/[[$iterm getMTerm] getName]"
+                "[regsub {_ASAP7_75t_.*$} [[$load getMaster] getName] {}]/[regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]"
             foreach pair [endpoint_classes $iterm] {
                 lassign $pair class endpoint
                 dict set found $class 1
