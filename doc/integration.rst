@@ -211,73 +211,27 @@ the M9 straps adds to it and must fit in the rest of the SoC's budget.
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (runs/008)
-     - Value
-   * - Static IR drop, worst rail, at TT
-     - 0.82% (5.7 mV), an estimate
-   * - Power on the sustained workload at TT
-     - 110.6 mW, an estimate
-   * - Power assumed for each line SRAM
-     - 5 mW, an estimate
-
-The drop and the power are estimates because the power of the SRAM is an
-assumed value. The drop was computed with all 31 ``VDD`` and 31 ``VSS`` pin
-shapes held at an ideal supply, so you must connect and feed every strap.
-
-The abstract blocks M1 to M8 over the whole outline. M1 to M7 carry the
-block's signals and M8 its power straps. M8 and M9 carry power only, so
-the top routes no signal over the block on any layer. M9 is left open in the
-abstract for your straps, which means your router will not keep signals off
-it by itself. Add a signal routing blockage on M9 over each instance.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 20 62
-
-   * - Clock
-     - Period
-     - Notes
-   * - ``clk``
-     - 943 ps
-     - Core clock (1.06 GHz). The block's clock tree starts at the pin.
-   * - ``ctl_clk``
-     - 5 ns
-     - ISP control clock (200 MHz), asynchronous to ``clk``.
-
-The insertion delay below is the mean clock arrival at the block's registers,
-counted from the clock pin, as ``make check-clocks`` measures it on the
-extracted layout. The timing models carry the insertion delay as minimum and
-maximum clock tree path arcs, which your clock tree builder can balance
-against. The figures in ``shift`` equal those in ``func`` at SS.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Figure (runs/008)
+   * - Figure (runs/010)
      - SS
      - FF
    * - ``clk`` insertion delay
-     - 373.6 ps
-     - 208.2 ps
+     - 396.4 ps
+     - 224.4 ps
    * - ``ctl_clk`` insertion delay
-     - 86.1 ps
-     - 47.6 ps
+     - 89.8 ps
+     - 50.1 ps
    * - ``clk`` skew between registers
-     - 24.4 ps
-     - 29.4 ps
+     - 32.1 ps
+     - 20.0 ps
    * - ``clk`` port registers (``s_axis``, ``m_axis``), earliest to latest
-     - 364.9 to 371.3 ps
-     - 203.3 to 217.9 ps
+     - 392.4 to 400.4 ps
+     - 222.3 to 224.8 ps
    * - ``ctl_clk`` port registers (``reg``), earliest to latest
-     - 85.0 to 87.7 ps
-     - 46.2 to 49.2 ps
+     - 89.3 to 90.5 ps
+     - 49.4 to 50.9 ps
    * - Line SRAM clock pins ahead of the ``clk`` register mean
-     - 39.6 ps
-     - 18.4 ps
+     - 79.0 ps
+     - 41.2 ps
 
 None of these figures rests on the SRAM's timing view, which is typical
 only. Paths that touch an SRAM are estimates inside the block, but no port
@@ -332,15 +286,15 @@ The constraints set each input and output delay against a
 ``-reference_pin``, the clock pin of the register whose arrival is nearest
 the mean clock arrival of its clock at all three corners. A budget therefore
 counts from the moment the clock edge reaches the block's registers, not from
-the edge at the ``clk`` pin. The port registers arrive within 8.7 ps of that
-mean at SS and 9.7 ps at FF.
+the edge at the ``clk`` pin. The port registers arrive within 4.0 ps of that
+mean at SS and 2.1 ps at FF.
 
 For the top this means that the 613 ps of ``s_axis_*`` belong to the path
 outside the block, from the clock edge at your launching register to the
 block's input pin, or from the block's output pin to your capturing
 register. That holds when your tree delivers the edge to your registers at
 the same time as to the block's registers, which is the case when the
-``clk`` pin is fed earlier by the block's insertion delay (373.6 ps at SS). If
+``clk`` pin is fed earlier by the block's insertion delay (396.4 ps at SS). If
 you balance the ``clk`` pin against the clock pins of your registers
 instead, the block's registers run late by the insertion delay. Inputs then
 gain that time for setup, but the block's hold checks, which assume that no
@@ -421,7 +375,7 @@ through it, so a chain inverts when its length is odd.
    :header-rows: 1
    :widths: 20 20 20 40
 
-   * - Chain (runs/008)
+   * - Chain (runs/010)
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
@@ -438,9 +392,10 @@ through it, so a chain inverts when its length is odd.
      - 114
      - true
 
-The layout flow writes the order of each chain and its inversion to
-``scan_chains.txt`` beside the final database
-(``build/flow/results/asap7/pdaf/base/``). To time scan shift at the top,
+The chains are ordered by clock leaf once the clock tree is built, so that
+neighbours in a chain share their clock. The layout flow writes the order of
+each chain and its inversion to ``scan_chains.txt`` beside the final
+database (``build/flow/results/asap7/pdaf/base/``). To time scan shift at the top,
 use the shift-mode timing models (``pdaf_shift_ss.lib`` and the others).
 
 ECO build
@@ -461,8 +416,9 @@ files are named ``pdaf_eco``, but the LEF macro, the Liberty cell and the
 netlist module are all still ``pdaf``, so they replace the frozen views
 without a change to your netlist. For the same reason one SoC netlist cannot
 hold both builds side by side. The ECO's clock figures (``make
-check-clocks``, runs/008) equal the frozen design's within 0.5 ps: 373.7 ps
-of insertion delay and 23.9 ps of skew at SS, 208.3 ps and 29.4 ps at FF.
+check-clocks``, runs/010) equal the frozen design's within 0.2 ps: 396.5 ps
+of insertion delay and 32.1 ps of skew at SS, 224.5 ps and 20.0 ps at FF,
+and the line SRAMs lead by 79.2 ps at SS and 41.2 ps at FF.
 Its timing models were written from its own routed layout.
 
 The ECO adds one scan flop to one of the shortest ``clk`` chains, which then

@@ -578,7 +578,9 @@ check repeats it on the routed design.
 In each band the macros stand in five mirrored pairs (MY then R0) with their
 pins facing a shared channel of about 16 um, and the pairs abut back to back.
 Each channel holds the two slices, the macros' clock buffers and the
-write-data fan-out. Each residue class's five macros sit together, so each
+write-data fan-out. Hold padding is 1,534 buffers (122 um2) on release 1.2,
+against 8,178 (672 um2) on release 1.1, and the routed utilization 54.2%
+against 55.0% (runs/010). Each residue class's five macros sit together, so each
 class's rotation mux sits in the centre band beside its macros.
 
 Pin plan

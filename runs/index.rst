@@ -98,3 +98,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,897, 10,905 (ECO)
+   * - 010
+     - sign-off groups that moved, both levels; hold repair at its cause
+     - 1cadcd8, figures d63749c
+     - +47.9, +48.4 (ECO)
+     - 0
+     - +6.6, +6.6 (ECO)
+     - 0
+     - not run
+     - 10,277, 10,287 (ECO)
