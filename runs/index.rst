@@ -107,3 +107,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - not run
      - 10,277, 10,287 (ECO)
+   * - 011
+     - release, both levels from a clean checkout
+     - d63749c
+     - +47.9, +48.4 (ECO)
+     - 0
+     - +6.6, +6.6 (ECO)
+     - 0
+     - 0
+     - 10,277, 10,287 (ECO)

@@ -11,9 +11,9 @@ block clocked at 1.06 GHz (943 ps), with a register port on a 200 MHz control
 clock. The specification is [doc/plan.rst](doc/plan.rst), and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of runs/008, cells coloured by unit: pixels enter at the west edge, the input, correlation, tensor, solve and formatter follow each other along the centre band between the two SRAM bands, and records leave at the east edge](doc/images/routed.png)
+![Routed layout of runs/010, cells coloured by unit: pixels enter at the west edge, the input, correlation, tensor, solve and formatter follow each other along the centre band between the two SRAM bands, and records leave at the east edge](doc/images/routed.png)
 
-The picture is the routed layout of [runs/008](runs/008-pin-plan.rst), fill hidden, drawn by `make picture-routed`. Units: input orchid, line buffer slices blue, rotation lime, sequencer yellow-green, correlation gold, tensor orange, solve crimson, formatter green, registers and port cyan, clock and repair buffers violet.
+The picture is the routed layout of [runs/010](runs/010-hold-repair.rst), fill hidden, drawn by `make picture-routed`. Units: input orchid, line buffer slices blue, rotation lime, sequencer yellow-green, correlation gold, tensor orange, solve crimson, formatter green, registers and port cyan, clock and repair buffers violet.
 
 ## Status
 
@@ -25,32 +25,44 @@ part, which swaps the bottom photodiode pair back on odd frame lines
 routed database of `pdaf` with its RTL and testbench changes as patches in
 `eco/`.
 
-**Release 1.1 is commit ce1dbbc.** A clean checkout of it, built and signed
-off by `make signoff` with `--release`, gives SIGNOFF PASS for `pdaf` and
-`pdaf_eco` with every own script passing on both layouts
-([runs/009](runs/009-release.rst)). Both designs were first signed off with
-their figures recorded on the layouts of commit b7ec48c
-([runs/008](runs/008-pin-plan.rst)), and the release run repeated those
-figures. `signoff/pending` is empty.
+**Release 1.2 is commit d63749c.** A clean checkout of it, built and signed
+off by `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release`, gives SIGNOFF
+PASS for `pdaf` and `pdaf_eco` with every own script passing on both
+layouts, the hold buffer count among them ([runs/011](runs/011-release.rst)).
+Both designs were first signed off with their figures recorded on the same
+layouts ([runs/010](runs/010-hold-repair.rst)), and the release run repeated
+those figures. `signoff/pending` is empty.
 
-Release 1.1 differs from release 1.0 in the layout and the hand-off, not in
-the RTL, the outline or the macro placement:
+Release 1.2 differs from release 1.1 in the layout's hold repair, not in
+the RTL, the outline, the macro placement or the pins:
 
-- Every bus lies in bit order at 0.128 um on M6 (west and east edges) and
-  M7 (north edge), with the handshake pins beside it, as the plan's Pin
-  plan section derives. Release 1.0 had its pins in name order, 96 nm apart
-  on M4 and M5. The layout check in CI holds each group to its edge, layer,
-  stretch, order, pitch and span.
-- Clock figures (insertion delay, skew, port-flop skew, line SRAM lead) are
-  measured by `make check-clocks` on the extracted layout at SS and FF in
-  `func` and SS in `shift`.
-- The views include timing models of the scan shift mode at SS, TT and FF.
-- The ECO was taken again on the new routed database: 136 cells added, 52
-  hold buffers removed (16 in release 1.0), none moved.
+- Hold buffers fell from 8,178 (672.5 um2) to 1,534 (122.0 um2), counted by
+  the endpoint class they pad with `make check-hold-buffers`, which
+  `make signoff` holds to at most 4,089 on both designs. Release 1.1's were
+  40% on scan links and half on the line SRAMs' write paths.
+- The scan chains are ordered again by clock leaf once the tree is built
+  (500 of 12,924 links cross leaves, against 5,026), and CI proves the
+  reordered placed database equal to the RTL and flushes its chains.
+- The line SRAMs' clock lead is aimed at 85 ps at SS, which gives 41.2 ps at
+  FF where their 50 ps hold binds (release 1.1: 39.6 ps at SS, 18.4 at FF).
+- Repair keeps 5 ps of hold (was 20), sized from the estimate's measured
+  error, and 20 ps of setup (was 0) in hand on estimated wires.
+- Setup at SS gained 22.5 ps (+47.9 ps); hold at FF fell from +16.8 to
+  +6.6 ps, on the register port's inputs.
+- The ECO was taken again on the new routed database: 97 cells added (the
+  patch's 68 and 29 of repair), 4 hold buffers removed (52 in release 1.1),
+  none moved.
 
-The figures below come from the sign-off runs of commit b7ec48c and its ECO
-([runs/008](runs/008-pin-plan.rst)), which the release run of ce1dbbc
-repeated ([runs/009](runs/009-release.rst)).
+**Release 1.1 is commit ce1dbbc** ([runs/009](runs/009-release.rst)) and
+**release 1.0 is commit 465bf73** ([runs/007](runs/007-release.rst)). Each
+is built by `make signoff SIGNOFF_ARGS=--release` from a checkout of its
+commit (with `build/` empty), and gave SIGNOFF PASS for both levels with
+every own script passing.
+
+The figures below come from the sign-off runs recorded in
+[runs/010](runs/010-hold-repair.rst) on the layouts of commit 1cadcd8
+(figures committed in d63749c), which the release run of d63749c repeated
+([runs/011](runs/011-release.rst)).
 
 | Target | Limit | `pdaf` | `pdaf_eco` |
 |---|---|---|---|
@@ -58,27 +70,29 @@ repeated ([runs/009](runs/009-release.rst)).
 | Block period, `block_period_cycles` | at most 64 | 64 | 64 |
 | Record latency, `record_latency_cycles` | at most 80 | 75 | 75 |
 | Cells after synthesis | about 50,000 (H_RANGE 6 to 12) | 59,479 | 59,953 (resynthesized; 68 cells patched in) |
+| Cells after layout (sign-off) | reported | 66,585 | 66,678 |
+| Hold buffers (`make check-hold-buffers`) | at most 4,089 | 1,534 (122.0 um2) | 1,557 (123.3 um2) |
 | Die area, outline at freeze | 73,800 to 73,820 um2 | 73,810 | 73,810 |
-| Starting utilization | 53% | 52.8% at the floorplan, 55.0% routed | unchanged floorplan |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +25.4 ps (`func`), +268.6 ps (`shift`) | +25.3 ps, +268.6 ps |
-| Hold slack, SS and FF | at least 0 | +16.8 ps (FF), +29.7 ps (SS) | +16.8 ps (FF), +29.7 ps (SS) |
-| Clock `clk` at SS: insertion delay, skew (`make check-clocks`) | reported | 373.6 ps, 24.4 ps | 373.7 ps, 23.9 ps |
-| Clock `clk` at FF: insertion delay, skew | reported | 208.2 ps, 29.4 ps | 208.3 ps, 29.4 ps |
-| Line SRAM clock lead on the register mean, SS and FF | aim 40 ps | 39.6 ps, 18.4 ps | 39.6 ps, 18.5 ps |
-| Port-flop skew at SS: `s_axis`, `m_axis`, `reg` | reported | 6.3, 1.5, 2.7 ps | 6.3, 1.5, 2.7 ps |
-| Port skew (sign-off) | reported | 11.6 ps | 11.7 ps |
-| Clock-pin slew at typical | at most 60 ps | 41.0 ps | 41.0 ps |
-| SLVT share | at most 25% of cells | 12.6% | 12.6% |
-| Static IR drop | 3% per rail | 0.82% | 0.82% |
-| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.6 mW | 110.6 mW |
+| Starting utilization | 53% | 52.8% at the floorplan, 54.2% routed | unchanged floorplan |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 | +47.9 ps (`func`), +236.8 ps (`shift`) | +48.4 ps, +236.7 ps |
+| Hold slack, SS and FF | at least 0 | +6.6 ps (FF), +21.6 ps (SS) | +6.6 ps (FF), +21.6 ps (SS) |
+| Clock `clk` at SS: insertion delay, skew (`make check-clocks`) | reported | 396.4 ps, 32.1 ps | 396.5 ps, 32.1 ps |
+| Clock `clk` at FF: insertion delay, skew | reported | 224.4 ps, 20.0 ps | 224.5 ps, 20.0 ps |
+| Line SRAM clock lead on the register mean, SS and FF | aim 85 ps at SS, about 40 at FF | 79.0 ps, 41.2 ps | 79.2 ps, 41.2 ps |
+| Port-flop skew at SS: `s_axis`, `m_axis`, `reg` | reported | 0.8, 4.3, 1.1 ps | 0.8, 4.3, 1.1 ps |
+| Port skew (sign-off, scan ports' registers included) | 5% of the period | 21.5 ps | 21.3 ps |
+| Clock-pin slew at typical | at most 60 ps | 39.7 ps | 39.7 ps |
+| SLVT share | at most 25% of cells | 9.1% | 9.1% |
+| Static IR drop | 3% per rail | 0.61% | 0.61% |
+| Power on the workload (SRAMs at 5 mW each, an estimate) | reported | 110.4 mW | 110.4 mW |
 | Router violations, DRC beyond stock, LVS | clean | 0, 0, pass | 0, 0, pass |
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | Pins in bit order at their pitch, layer and span | all groups | all 5 groups | the same pins |
 | Scan chains flushed | 16 of 16 | 16 of 16 | 16 of 16 |
 | No unknown control output after reset | none | none | none |
-| Port flops within 40 um of their pins | all | west 22.3, east 24.1, north 23.1 um | the same |
-| Mutants caught, control mutants | 85% and 70% | 96.7%, 100% | 93.3%, 100% |
-| ECO cells added, removed, moved | 68 to 150, at most 60, none | | 136, 52, 0 |
+| Port flops within 40 um of their pins | all | west 21.2, east 25.4, north 29.2 um | the same |
+| Mutants caught, control mutants | 85% and 70% | 93.3%, 100% | 93.3%, 100% |
+| ECO cells added, removed, moved | 68 to 150, at most 60, none | | 97, 4, 0 |
 
 Timing of the line SRAMs rests on their typical-only view with a 10% derate,
 so those paths are estimates. The hand-off views of both designs are built
@@ -86,19 +100,21 @@ by `make views` and checked by `make check-views` (port slacks of each
 corner's timing model of each mode within 10 ps of the routed netlist); the
 chip team's guide is [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0 is commit 465bf73.** It is built by `make signoff` from a
-checkout of that commit, which gave SIGNOFF PASS for both levels with every
-own script passing ([runs/007](runs/007-release.rst)).
-
 What is open: nothing in `signoff/pending`. Known weaknesses are listed in
-the run records: no designed clock trunk was built and the LVT tree was
-dropped (runs/005); the line SRAM branch leads the registers by 39.6 ps at
-SS but only 18.4 ps at FF (runs/008); the clock and shift-model checks hold
-`scan_en` at the scan flops rather than at its port, because the timer
-blocks the kit's clock gate with its test enable held high (runs/008); the
-ECO's frozen table names hold buffers of this frozen layout (runs/006,
-runs/008); and two mutants survive that the testbench README argues cannot
-be seen at any port.
+the run records: hold at FF has 6.6 ps in hand, against 16.8 ps on release
+1.1, since the routed repair keeps 5 ps (runs/010); the line SRAMs' write
+paths still take about 1,000 hold buffers, and a lead beyond 85 ps at SS
+was not tried (runs/010); sign-off's port skew rose to 21.5 ps, from the
+scan ports' registers, which now stand wherever their chain's leaves are
+(runs/010); the repair takes one hold margin for every endpoint class
+(runs/010); no designed clock trunk was built and the LVT tree was dropped
+(runs/005); the clock and shift-model checks hold `scan_en` at the scan
+flops rather than at its port, because the timer blocks the kit's clock
+gate with its test enable held high (runs/008); the ECO's frozen table
+names hold buffers of this frozen layout (runs/006, runs/010); the mutant
+score varies between 93.3% and 96.7% across runs of the same inputs
+(runs/011); and two mutants survive that the testbench README argues
+cannot be seen at any port.
 
 ## Building
 
@@ -133,18 +149,23 @@ that results survive a fresh clone:
 | `make check-targets` | Targets that sign-off does not measure |
 | `make check-clocks` | Clock figures of a final layout on its extracted parasitics |
 | `make port-paths` | Worst port path of each interface at SS and FF |
+| `make check-hold-buffers` | Hold buffers of a final netlist by the class of endpoint they pad, at most 4,089 |
+| `make hold-by-class` | Hold slack of the endpoints near a miss by class, on extracted or estimated wires |
+| `make check-restitch` | The scan chains' order by clock leaf applied to the placed database: equivalence proof and scan flush |
 | `make eco` | The ECO stage on the routed frozen database, to GDS |
 | `make eco-sim SIM_TEST=workload` | One run of the ECO's testbench |
 | `make signoff` | Both designs to GDS and their views, then the whole sign-off and the own checks of each |
-| `make ci` | What CI runs: sign-off's RTL groups of both designs, four-state simulation, placement, equivalence, layout check, scan flush, early sign-off |
+| `make ci` | What CI runs: sign-off's RTL groups of both designs, four-state simulation, placement, equivalence, the restitch check, layout check, scan flush, early sign-off |
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off groups
 lock, design, bench, mutants and coverage of `pdaf` and of `pdaf_eco`; the flow through detailed
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the equivalence
-proof of the placed netlist; the layout check; and `signoff run --early`.
+proof of the placed netlist; the scan chains' order by clock leaf applied
+to the placed database, proved equal to the RTL and flushed; the layout
+check; and `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 1139f03 passed in 8.9 minutes.
+A dry run of `bash .ci/run` on a clean clone of d63749c passed in 10.7 minutes.
 
 ## Repository
 
