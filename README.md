@@ -165,7 +165,7 @@ proof of the placed netlist; the scan chains' order by clock leaf applied
 to the placed database, proved equal to the RTL and flushed; the layout
 check; and `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of d63749c passed in 10.7 minutes.
+A dry run of `bash .ci/run` on a clean clone of a60061d passed in 9.6 minutes.
 
 ## Repository
 
