@@ -191,6 +191,37 @@ signoff: gds
 check-layout-final:
 	LAYOUT_FILE=$(RESULTS_DIR)/6_final.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_layout.tcl
 
+# The spare rule of the layout check, seen failing: a copy of a layout
+# without one spare cluster must fail check_layout.tcl on that rule, and
+# this target fails if it passes. By default the cluster is the one at the
+# core's south-west corner, whose corner cells have no other cluster within
+# reach; one inside the grid may be missed within the rule, as the grid
+# keeps legalization's allowance in hand. SPARES_FAULT_CLUSTER may name
+# another cluster by number.
+SPARES_FAULT_LAYOUT ?= $(PLACED_DEF)
+SPARES_FAULT_CLUSTER ?= corner
+SPARES_FAULT_DIR ?= $(WORK_HOME)/spares-fault
+
+.PHONY: check-layout-spares-fault
+check-layout-spares-fault:
+	@test -f "$(SPARES_FAULT_LAYOUT)" || { echo "check-layout-spares-fault: FAIL no layout $(SPARES_FAULT_LAYOUT)"; exit 1; }
+	@mkdir -p $(SPARES_FAULT_DIR)
+	@$(PYTHON) scripts/drop_spare_cluster.py $(SPARES_FAULT_LAYOUT) $(SPARES_FAULT_DIR)/fault.def $(SPARES_FAULT_CLUSTER)
+	@LAYOUT_FILE=$(SPARES_FAULT_DIR)/fault.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_layout.tcl \
+		> $(SPARES_FAULT_DIR)/check_layout.log 2>&1; \
+	code=$$?; \
+	grep -e '^check_layout: spares' -e '^check_layout: MISS' -e '^check_layout: FAIL' -e '^check_layout: PASS' \
+		$(SPARES_FAULT_DIR)/check_layout.log; \
+	if [ $$code -eq 0 ]; then \
+		echo "check-layout-spares-fault: FAIL the check passed on the layout without one spare cluster (SPARES_FAULT_CLUSTER=$(SPARES_FAULT_CLUSTER))"; exit 1; \
+	fi; \
+	if ! grep -q '^check_layout: MISS .* from a spare ' $(SPARES_FAULT_DIR)/check_layout.log; then \
+		tail -n 20 $(SPARES_FAULT_DIR)/check_layout.log; \
+		echo "check-layout-spares-fault: FAIL the check failed, but not on the spare rule"; exit 1; \
+	fi; \
+	rm -f $(SPARES_FAULT_DIR)/fault.def; \
+	echo "check-layout-spares-fault: PASS the check failed on the layout without one spare cluster (SPARES_FAULT_CLUSTER=$(SPARES_FAULT_CLUSTER))"
+
 # ECO sources: copies of the frozen RTL and bench with the patches in eco/
 # applied in name order
 ECO_DIR := $(BUILD)/eco

@@ -688,6 +688,118 @@ routed extraction, all scan links, and to no macro or flop D endpoint
 (runs/010). Repair keeps 20 ps of setup in hand on estimated wires, since
 hold padding on ports' fan-out can take setup that the estimate shows.
 
+Spares
+------
+
+The layout carries spare cells, so that a fault found once the base layers
+are made can be fixed in metal alone. They stand in clusters of 16 cells,
+added after the scan stitch at the first global placement
+(``flow/spares.tcl``) and legalized with the logic by the detailed placement
+that follows. A cluster's cells stand side by side in two neighbouring
+rows, 3.51 x 0.54 um, so that one fix finds them together.
+
+The mix is sized by the fixes that each region must allow. A gate on a few
+record bits at the formatter, such as a field forced to 0 by a flag, takes
+up to ten two-input gates and an inverter. A cluster holds eight two-input
+gates of six functions, both polarities of AND and OR among them, and two
+inverters, so two or three clusters hold the gates of such a fix. Their
+place matters as much as their number: a record bit leaves its port flop
+through an inverter and the port buffer, and the output budget leaves that
+path about 0.5 ns at SS. A first layout with only the grid's cluster in the
+result port strip placed the gates 10 to 40 um from the port flops, and the
+fix missed setup at the ports by 94 ps. The result port strip therefore
+holds four clusters beyond the grid's, next to the flops that they would
+gate. A sticky status bit in the register file takes a flop, an
+AOI21 or OAI21 that holds the bit until a clearing write, a NAND2 or NOR2
+that decodes the write and an inverter, all in one cluster. A changed
+compare in the solve takes an XOR2 or XNOR2 for each bit and a NAND2 and
+NOR2 tree to join them. Buffers come in two strengths, BUFx2 to pad a new
+path's hold and BUFx4 to drive a longer wire or a larger load. The flop is
+the block's own scan flop, so a flop added by a fix can join a chain as the
+ECO's new flop does. Every spare is RVT, the flavour of 80% of the routed
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - In a cluster
+     - For
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, decoding, compare trees
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - gating of either polarity without an inverter
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compares and parity
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - hold and set terms of a sticky bit, a mux half
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - hold padding, drive
+   * - ``SDFHx1``
+     - 1
+     - a new register bit
+   * - ``TIELOx1``
+     - 1
+     - ties the cluster's inputs
+   * - Total
+     - 16
+     - 1.78 um2
+
+Every standard cell that is neither a spare nor fill, taps, tie cells and
+clock buffers included, must have a spare of each kind within 30 um, x plus
+y from cell centre to cell centre. The clusters therefore stand on a square
+grid: the point of a square grid of pitch p farthest from every grid point
+lies half a pitch off in x and in y, p away, so the pitch is the 30 um less
+the cluster's own extent (a cell centre lies up to 1.73 um from the cluster's
+centre) and 4 um for legalization moves, 24.0 um once rounded down to half a
+micron. The grid has 15 x 9 points centred on the core. The 48 points that
+fall in a macro or its keep-out move to the nearest row area, the macro
+channels and the edges of the centre band, and 24 pairs that then stand
+within half a pitch of each other merge into one. Any cell still farther
+than the pitch from every cluster gets a cluster of its own at the nearest
+free row spot; 16 were added, all in the macro channels, 11 of them at the
+channels' ends. A cluster in a port strip joins the strip's group, since
+legalization keeps every other cell out of a group's region. The west and
+north strips hold one each, and the result port strip five, the four beyond
+the grid's placed as close as the strip allows to the centre of its flops.
+That makes 131 clusters, 2,096 cells, over the centre band, every macro
+channel, the west and east regions and the port strips. On the routed
+layout every cell has a spare of each kind within 24.0 um (runs/012).
+
+The spares take 233.0 um2, 2.26% of the placed layout's 10,329 um2 of
+standard cells (every standard cell but the spares and fill) and 2.19% of the
+routed layout's 10,634 um2. The layout check holds this share between 1%
+and 3%.
+
+Each cluster's ``TIELOx1`` drives the net ``spare_cNNN_tie`` (``NNN`` the
+cluster's number), which ties every input of the cluster, the flop's D, SI,
+SE and CLK included, and every output is left open. The gates, the tie cell
+and the tie net are dont_touch, so that no repair step sizes, removes or
+buffers them. The flop is not, because the clock tree builder stops on a
+dont_touch flop; with its clock tied it is no sink of the tree. It is in no
+scan chain: the scan stitch, the chains' second order after the clock tree
+and the layout check's scan checks pass over the cells named ``spare_*``,
+and the clock check leaves them out when it holds scan enable in the shift
+mode. A fix takes a spare by moving its inputs off the tie net in metal.
+
+The layout check (``make check-layout`` on the placed layout,
+``make check-layout-final`` on the routed one) prints the worst distance of
+each kind and the spares' count and area, and fails on a cell without a
+spare of some kind within 30 um or on a share outside 1% to 3%.
+``make check-layout-spares-fault`` removes the cluster at the core's
+south-west corner from a copy of the layout and fails unless the check then
+fails. A cluster inside the grid can be missing without a miss, since the
+grid keeps the legalization allowance in hand.
+
 ECO
 ---
 

@@ -54,7 +54,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Hold the port flops in strips beside their pins from global placement on,
 # because the port paths leave about 300 ps inside the block
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_flops.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Stitch the scan chains, then add the spare cells (flow/spares.tcl), which
+# detailed placement legalizes with the logic
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placed.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
 export SKIP_REPORT_METRICS = 1

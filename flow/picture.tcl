@@ -4,7 +4,9 @@
 # the top module takes the first colour and each module made after it the
 # next, so the colour beside a unit is the one that the view will draw. A cell
 # takes the first unit whose pattern its name matches; macros go to the SRAM
-# macros and cells of no unit to clock and repair.
+# macros and cells of no unit to clock and repair. The spare cells
+# (flow/spares.tcl) come last and take magenta, the palette's next colour,
+# which no unit uses; the placed picture highlights them in the same colour.
 set units {
     tensor               "dark orange"   #ff8c00 {u_corr.u_tensor.*}
     correlation          gold            #ffd700 {u_corr.*}
@@ -17,13 +19,14 @@ set units {
     "SRAM macros"        blue            #0000ff {}
     sequencer            "green yellow"  #adff2f {u_seq.*}
     input                orchid          #da70d6 {u_in.*}
+    "spare cells"        magenta         #ff00ff {spare_c*}
 }
 foreach {unit colour_name colour patterns} $units {
     set colour_names($unit) $colour_name
     set colours($unit) $colour
 }
 set legend_order {input "line buffer" rotation sequencer correlation tensor solver formatter
-    "registers and port" "clock and repair" "SRAM macros"}
+    "registers and port" "clock and repair" "SRAM macros" "spare cells"}
 
 # Read the layout, then draw in the GUI, which the offscreen platform runs
 # without a display
@@ -85,6 +88,10 @@ if {![gui::enabled]} {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
+
+    # Spare cells in their own colour: highlight group 3 is magenta
+    set spares [select -type Inst -name spare_c* -highlight 3]
+    puts "picture: $spares spare cells highlighted in magenta"
 
     # Draw at PICTURE_UM_PER_PIXEL, 0.25 um a pixel unless set
     set um_per_pixel 0.25

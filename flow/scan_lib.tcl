@@ -42,6 +42,12 @@ proc scan_clock_flops {block port} {
     return $flops
 }
 
+# Spare flops (flow/spares.tcl) have every input tied off and stay out of
+# the chains
+proc scan_is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc scan_is_first_stage {inst} {
     regexp {(^|[./])stage1(\$|_reg|\\?\[|$)} [$inst getName]
 }

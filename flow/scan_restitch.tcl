@@ -26,8 +26,10 @@ proc inst_point {inst} {
 }
 
 # The driver of a net followed back through one-input cells: a scan flop
-# (its instance) or an input port (port:NAME). Inverters must come in
-# pairs, as the repair inserts them, or the chain's polarity would change.
+# (its instance) or an input port (port:NAME). Inverters, clock inverters
+# (CKINV) among them, which the repair may size a buffering inverter to,
+# must come in pairs, as the repair inserts them, or the chain's polarity
+# would change.
 proc scan_source {block net} {
     set first $net
     set inverters 0
@@ -54,7 +56,7 @@ proc scan_source {block net} {
         if {[string match SDFH* $master]} {
             return [scan_source_found $first $inverters $inst]
         }
-        if {[string match INV* $master]} {
+        if {[regexp {^(INV|CKINV)} $master]} {
             incr inverters
         }
         set inputs {}
@@ -78,11 +80,11 @@ proc scan_source_found {net inverters source} {
     return $source
 }
 
-# Trace the chains as they are stitched
+# Trace the chains as they are stitched; the spare flops are in none
 set follower [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_is_spare $inst]} {
         continue
     }
     incr flop_count

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     if {[string match DFF* $master]} {
         error "scan_stitch: [$inst getName] is still a $master; run the scan swap first"
     }
-    if {![string match SDFH* $master]} {
+    if {![string match SDFH* $master] || [scan_is_spare $inst]} {
         continue
     }
     if {![dict exists $domain $inst]} {

@@ -168,9 +168,15 @@ set_propagated_clock [all_clocks]
 # model lets the timer pass no rising edge while its SE pin is held at 1,
 # which would leave every gated register without a clock. The gate's clock
 # arc does not depend on SE, so the arrivals stay those that shift sees.
+# The spare flops (flow/spares.tcl) are in no chain and keep SE tied low.
 if {$mode eq "shift"} {
     set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+    set flops {}
+    foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+        if {![string match spare_* [get_full_name $cell]]} {
+            lappend flops $cell
+        }
+    }
     if {[llength $gates] == 0 || [llength $flops] == 0} {
         stop "$session: found [llength $gates] clock gates and [llength $flops] scan flops"
     }

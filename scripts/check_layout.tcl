@@ -59,10 +59,13 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Sort the cells
+# Sort the cells. The spare flops are tied off and stay out of the scan
+# checks; the spare rule below covers them.
+source [file join [file dirname [info script]] .. flow spare_lib.tcl]
 set macros {}
 set cells {}
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -72,10 +75,14 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
     if {[regexp {^(DFF|SDF)} [$master getName]]} {
-        lappend flops $inst
+        if {[spare_is [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend flops $inst
+        }
     }
 }
-puts "check_layout: [llength $macros] macros, [llength $cells] cells, [llength $flops] flops"
+puts "check_layout: [llength $macros] macros, [llength $cells] cells, [llength $flops] flops and $spare_flops spare flops"
 
 # Utilization
 set used 0.0
@@ -411,6 +418,39 @@ if {$seen != [llength $flops]} {
 set core_lengths [lrange $lengths 0 14]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
     miss "chains 0 to 14 are not balanced"
+}
+
+# Spare cells: a spare of each kind within the reach of every standard cell
+# that is neither a spare nor fill, as x plus y between centres, and the
+# spares' area within its bounds. The reach ($::spare_reach um) and the
+# bounds ($::spare_area_least and $::spare_area_most percent of the
+# standard-cell area) are set in flow/spare_lib.tcl, which flow/spares.tcl
+# places the clusters by.
+set spare_clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_c([0-9]+)_} [$inst getName] -> cluster]} {
+        dict set spare_clusters $cluster 1
+    }
+}
+lassign [spare_areas $block] spare_count spare_area cell_area
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+puts [format "check_layout: spares: %d clusters, %d cells, %.1f um2, %.2f%% of the %.1f um2 of standard cells (%.0f%% to %.0f%%)" \
+          [dict size $spare_clusters] $spare_count $spare_area $spare_share $cell_area $::spare_area_least $::spare_area_most]
+if {$spare_share < $::spare_area_least || $spare_share > $::spare_area_most} {
+    miss [format "the spares take %.2f%% of the standard-cell area, outside %.0f%% to %.0f%%" \
+              $spare_share $::spare_area_least $::spare_area_most]
+}
+dict for {kind figures} [spare_coverage $block] {
+    lassign $figures worst cell beyond count
+    if {$count == 0} {
+        miss "no spare $kind in the layout"
+        continue
+    }
+    puts [format "check_layout: spares: %-6s %4d cells, worst distance %.1f um (%s)" $kind $count $worst $cell]
+    if {$beyond > 0} {
+        miss [format "%d cells lie farther than %.0f um from a spare %s, the worst %.1f um (%s)" \
+                  $beyond $::spare_reach $kind $worst $cell]
+    }
 }
 
 # Verdict
