@@ -148,7 +148,8 @@ place: floorplan
 		$(FLOW_PROJECT)/flow/pin_plan.tcl,\
 		$(FLOW_ORFS) do-3_2_place_iop && $(call flow_def,3_2_place_iop))
 	@$(call flow_step,3_3_place_gp,3_2_place_iop,$(ORFS_PRE_GLOBAL_PLACE_TCL) \
-		$(FLOW_PROJECT)/flow/port_trace.tcl $(ORFS_POST_GLOBAL_PLACE_TCL) $(FLOW_PROJECT)/flow/scan_lib.tcl,\
+		$(FLOW_PROJECT)/flow/port_trace.tcl $(ORFS_POST_GLOBAL_PLACE_TCL) $(FLOW_PROJECT)/flow/scan_stitch.tcl \
+		$(FLOW_PROJECT)/flow/scan_lib.tcl $(FLOW_PROJECT)/flow/spares.tcl $(FLOW_PROJECT)/flow/spare_lib.tcl,\
 		$(FLOW_ORFS) do-3_3_place_gp && $(call flow_def,3_3_place_gp))
 	@$(call flow_step,3_4_place_resized,3_3_place_gp,$(ORFS_POST_RESIZE_TCL),\
 		$(FLOW_ORFS) do-3_4_place_resized && $(call flow_def,3_4_place_resized))
