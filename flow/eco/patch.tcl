@@ -53,8 +53,12 @@ dict for {port direction} [dict get $::new ports] {
         lappend changes [list $bterm $port]
     }
 }
+# Spare flops stand only in the layout, so they are no removed registers
 set removed_cuts {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set model [cell_model [[$inst getMaster] getName]]
     if {[dict get $model kind] eq "cut" && ![dict exists $::new instances [plain_name [$inst getName]]]} {
         lappend removed_cuts $inst
