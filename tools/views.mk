@@ -12,9 +12,11 @@ SHELL := /bin/bash
 # Folder of each design's final database (6_final.odb and 6_final.gds)
 VIEWS_SOURCE_pdaf ?= $(or $(RESULTS_DIR),$(VIEWS_PROJECT)/build/flow/results/asap7/pdaf/base)
 VIEWS_SOURCE_pdaf_eco ?= $(VIEWS_PROJECT)/build/eco/results
+VIEWS_SOURCE_pdaf_meco ?= $(VIEWS_PROJECT)/build/meco/results
 
 # Every design whose database exists; the frozen design always
-VIEW_DESIGNS ?= pdaf $(if $(wildcard $(VIEWS_SOURCE_pdaf_eco)/6_final.odb),pdaf_eco)
+VIEW_DESIGNS ?= pdaf $(if $(wildcard $(VIEWS_SOURCE_pdaf_eco)/6_final.odb),pdaf_eco) \
+	$(if $(wildcard $(VIEWS_SOURCE_pdaf_meco)/6_final.odb),pdaf_meco)
 
 VIEWS_DIR ?= $(VIEWS_PROJECT)/build/views
 VIEWS_WORK ?= $(VIEWS_PROJECT)/build/views-work
@@ -37,7 +39,7 @@ VIEWS_FAULT_PIN ?= s_axis_tvalid
 VIEWS_FAULT_SHIFT_PIN ?= scan_in[0]
 
 # Cell libraries and extraction rules of the layout flow
-VIEWS_GOALS := views views-update check-views $(foreach design,pdaf pdaf_eco,views-$(design) check-views-$(design))
+VIEWS_GOALS := views views-update check-views $(foreach design,pdaf pdaf_eco pdaf_meco,views-$(design) check-views-$(design))
 VIEWS_ORFS_VARIABLES := WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS \
 	RCX_RULES TECH_LEF
 ifneq ($(filter $(VIEWS_GOALS),$(MAKECMDGOALS)),)
