@@ -15,9 +15,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the frozen design to
-``build/views/pdaf/`` and, once the ECO's routed database exists, those of
-the ECO to ``build/views/pdaf_eco/``. The small text views are committed in
-``views/pdaf/`` and ``views/pdaf_eco/``. The GDS, both netlists and the
+``build/views/pdaf/`` and, once the routed databases of the ECO and of the
+metal-only fix exist, theirs to ``build/views/pdaf_eco/`` and
+``build/views/pdaf_meco/``. The small text views are committed in
+``views/pdaf/``, ``views/pdaf_eco/`` and ``views/pdaf_meco/``. The GDS, both netlists and the
 parasitics are large and are built, never committed.
 
 .. list-table::
@@ -211,27 +212,27 @@ the M9 straps adds to it and must fit in the rest of the SoC's budget.
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (runs/010)
+   * - Figure (runs/012)
      - SS
      - FF
    * - ``clk`` insertion delay
-     - 396.4 ps
-     - 224.4 ps
+     - 383.7 ps
+     - 212.8 ps
    * - ``ctl_clk`` insertion delay
-     - 89.8 ps
-     - 50.1 ps
+     - 92.1 ps
+     - 51.1 ps
    * - ``clk`` skew between registers
-     - 32.1 ps
-     - 20.0 ps
+     - 35.8 ps
+     - 24.0 ps
    * - ``clk`` port registers (``s_axis``, ``m_axis``), earliest to latest
-     - 392.4 to 400.4 ps
-     - 222.3 to 224.8 ps
+     - 372.6 to 383.1 ps
+     - 209.6 to 225.5 ps
    * - ``ctl_clk`` port registers (``reg``), earliest to latest
-     - 89.3 to 90.5 ps
-     - 49.4 to 50.9 ps
+     - 91.4 to 93.0 ps
+     - 50.3 to 52.2 ps
    * - Line SRAM clock pins ahead of the ``clk`` register mean
-     - 79.0 ps
-     - 41.2 ps
+     - 69.0 ps
+     - 33.7 ps
 
 None of these figures rests on the SRAM's timing view, which is typical
 only. Paths that touch an SRAM are estimates inside the block, but no port
@@ -294,7 +295,7 @@ outside the block, from the clock edge at your launching register to the
 block's input pin, or from the block's output pin to your capturing
 register. That holds when your tree delivers the edge to your registers at
 the same time as to the block's registers, which is the case when the
-``clk`` pin is fed earlier by the block's insertion delay (396.4 ps at SS). If
+``clk`` pin is fed earlier by the block's insertion delay (383.7 ps at SS). If
 you balance the ``clk`` pin against the clock pins of your registers
 instead, the block's registers run late by the insertion delay. Inputs then
 gain that time for setup, but the block's hold checks, which assume that no
@@ -375,7 +376,7 @@ through it, so a chain inverts when its length is odd.
    :header-rows: 1
    :widths: 20 20 20 40
 
-   * - Chain (runs/010)
+   * - Chain (runs/012)
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
@@ -416,11 +417,35 @@ files are named ``pdaf_eco``, but the LEF macro, the Liberty cell and the
 netlist module are all still ``pdaf``, so they replace the frozen views
 without a change to your netlist. For the same reason one SoC netlist cannot
 hold both builds side by side. The ECO's clock figures (``make
-check-clocks``, runs/010) equal the frozen design's within 0.2 ps: 396.5 ps
-of insertion delay and 32.1 ps of skew at SS, 224.5 ps and 20.0 ps at FF,
-and the line SRAMs lead by 79.2 ps at SS and 41.2 ps at FF.
+check-clocks``, runs/012) equal the frozen design's within 0.1 ps: 383.7 ps
+of insertion delay and 35.8 ps of skew at SS, 212.8 ps and 24.0 ps at FF,
+and the line SRAMs lead by 69.0 ps at SS and 33.7 ps at FF.
 Its timing models were written from its own routed layout.
 
 The ECO adds one scan flop to one of the shortest ``clk`` chains, which then
 has 856 flops and no longer inverts. The ECO's chain order is in
 ``build/eco/results/scan_chains.txt``.
+
+Metal-only fix build
+--------------------
+
+The ``pdaf_meco`` build sends INVALID records with CONFIDENCE 0 and adds
+STATUS[4] INVALID_BLOCK (the interface specification's Metal-only fix build
+section). It is the frozen layout with spare cells connected in metal: the
+cells, their places, the pins, the outline, the macro placement and masks
+M6 to M9 and V5 to V9 are those of ``pdaf``, and only M1 to M5 and V1 to V4
+differ. The views in ``views/pdaf_meco/`` and ``build/views/pdaf_meco/``
+again describe a LEF macro, a Liberty cell and a netlist module named
+``pdaf``, so they replace the frozen views without a change to your netlist.
+
+Two things change at the ports. Bits [41:32] of ``m_axis_tdata`` now pass an
+AND gate between their register and the port buffer, so their clock-to-output
+delay is longer than that of the other record bits; the models give it, and
+the port budgets still hold. The new register ``u_regs.status[4]`` is a
+sink of the ``clk`` tree on an existing leaf, which leaves the clock figures
+(``make check-clocks``) equal to the frozen design's within 0.1 ps.
+
+The new register joins scan chain 14 in front of the register whose clock
+leaf it shares. That chain then has 856 flops and no longer inverts. The
+chain order of the build is in ``build/meco/results/scan_chains.txt``.
+

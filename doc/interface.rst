@@ -238,6 +238,26 @@ Records
 When INVALID is 1, bits [46:0] are undefined. The plan gives the arithmetic
 that makes SHIFT_X, SHIFT_Y, CONFIDENCE and the flags.
 
+Metal-only fix build
+~~~~~~~~~~~~~~~~~~~~
+
+The ``pdaf_meco`` build is the frozen design with a fix made in metal alone,
+for AF statistics that weight each block's shift by its CONFIDENCE. It makes
+two changes, and the ports, timing budgets and every other field and register
+stay as described here.
+
+- A record with INVALID = 1 carries CONFIDENCE = 0. Bits [31:0] and [46:42]
+  of such a record stay undefined, and a record with INVALID = 0 is sent
+  unchanged.
+- STATUS[4] INVALID_BLOCK (W1C, reset 0) is set at the clock edge at which a
+  record with INVALID = 1 leaves on the result output, that is with
+  ``m_axis_tvalid`` and ``m_axis_tready`` both 1. Like the other status bits
+  it stays set until you write 1 to it or the core is reset. A record that
+  leaves in the same cycle as a clearing write sets the bit again, so the
+  event is never lost.
+
+On the frozen design and the ECO build, STATUS[4] reads 0 and ignores writes.
+
 Register port
 -------------
 

@@ -862,10 +862,91 @@ ones, so the hold buffers on the old paths are removed, and the repair on
 the routed wires pads the new ones at the frozen flow's 5 ps hold margin.
 The counts follow the frozen layout's hold repair: 16 removed buffers on the
 layout of release 1.0, 52 on that of release 1.1 (with about 70 cells of
-repair) and 4 on that of release 1.2 (with 29). The ECO's own targets
-therefore allow 68 to 150 added cells (the patch's 68 and the repair) and at
-most 60 removed cells. Filler cells are not counted.
+repair) and 4 on that of release 1.2 (with 29). On the layout of release
+1.3, whose hold repair differs around the line SRAMs, it removes 129. The
+ECO's own targets therefore allow 68 to 150 added cells (the patch's 68 and
+the repair) and at most 200 removed cells. Filler cells are not counted.
 
 The ECO is a scripted stage on the signed-off routed database with its RTL
 and testbench changes as patches in eco/. It keeps the outline, the pins, the
 macro placement, every placed cell and the clock tree.
+
+Metal-only fix
+--------------
+
+The ``pdaf_meco`` build gives an INVALID record a CONFIDENCE of 0 and adds
+the sticky status bit STATUS[4] INVALID_BLOCK (the interface's Metal-only fix
+build). It is made on the signed-off routed layout of ``pdaf`` with spare
+cells and metal alone, so that only masks M1 to M5 and V1 to V4 would be
+made again.
+
+The RTL change (``meco/10-rtl.patch``) clears the record's bits [41:32]
+after the output register, at the top level, whenever bit 47 of that
+register is set. Every register of the frozen netlist then keeps its
+function, and the fix on the record costs one two-input gate for each of the
+ten bits, against a copy of the multiplexed D inputs of the ten registers
+with the ``m_axis_tready`` enable in them. The gate stands between the
+register and the port buffer, so the record bits' output paths gain a gate
+and its wire. The event ``m_axis_tvalid & m_axis_tready & m_axis_tdata[47]``
+sets ``status[4]`` in the register file, next to the other sticky bits, and
+the read multiplexer returns it at bit 4.
+
+The stage (``make meco``) synthesizes the patched RTL with the frozen
+script, then maps the change onto spares with an own script
+(``scripts/meco_map.py``). It simulates the layout netlist and the new
+netlist on the same 4,096 random values of every register, input and macro
+output, and takes as changed every register input, macro input or output
+port whose values differ, and every register that only the new netlist has.
+Walking back from each changed point in the new netlist, it stops at the
+first net whose values equal those of a layout net or of its complement. The
+gates in between form the patch, which synthesis maps again onto the spare
+kinds alone, in both polarities of its inputs and with three cell sets; the
+smallest mapping that finds its spares within 50 um is taken. A net of the
+patch with more than four loads gets spare BUFx4 buffers for shares of them,
+because the record bits' ten gates load INVALID's net, which a weak inverter
+drives, and unbuffered that path missed setup at the ports by 287 ps. A
+layout net that is wired above M5 is never read or changed, because its
+wires would have to move. The map then writes the connections as an
+OpenROAD script and the list of nets whose pins change.
+
+The new register takes the spare flop nearest its gates, under the name that
+synthesis gives it, and its clock from the leaf net of the nearest register
+of the core clock. It joins the chain of that register by one link: the
+flop ahead of it now feeds the spare's SI, and the spare's QN feeds the next
+flop. That chain gains a flop and an inversion, and the chain list is
+written again with it.
+
+The connections change only nets: no cell is added, removed or moved, which
+the stage checks by master and place before it writes the database. The
+changed nets are then routed alone on M2 to M5, with every other net held:
+in a scratch layout read from DEF every other net becomes special wiring,
+the router routes the changed nets, and their wiring alone goes back into
+the layout. The router would otherwise move neighbours and the clock
+wiring, which a held wire type does not stop. Note that a changed net next
+to a clock wire keeps only the default spacing, not the double spacing of
+the clock's non-default rule, because held nets lose their rules in the
+scratch layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Change
+     - Spares
+     - Kinds
+   * - Record bits [41:32] at the port buffers
+     - 13
+     - 10 AND2, 3 BUFx4
+   * - Sticky bit ``u_regs.status[4]`` and read data ``u_regs.xrdata[4]``
+     - 15
+     - SDFH, 3 AND2, 2 NAND2, 2 AOI21, 4 OAI21, 3 INV
+   * - Total
+     - 28
+     - 27 gates and 1 flop
+
+The map creates 28 nets and changes the pins of 46 layout nets, the tie nets
+of the clusters used among them, so sign-off's frozen check allows 74
+rerouted nets. Its other targets are no cell added, removed or moved, and
+M6 to M9 and V5 to V9 unchanged. The spare flop's new name reads to
+sign-off's cell count as one cell removed and one added (signoff/pending).
+

@@ -65,22 +65,37 @@ reason = "held stable by the handshake; the core reads them only on the synchron
 [power]
 workload = "test=workload"
 
-# Layout kept from the frozen design. The patch removes 4 hold buffers,
+# Layout kept from the frozen design. The patch removes 129 hold buffers,
 # whose paths into u_linebuf.stage_data now start at the new swap
 # multiplexers, and adds the parity flop u_in.wr_odd as a new sink of the
-# clock tree, on the leaf net of a nearby flop.
+# clock tree, on the leaf net of a nearby flop. The list is the patch
+# report's (build/eco/reports/2_patch.txt) on release 1.3's frozen layout.
 [frozen]
 start = "build/flow/results/asap7/pdaf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "hold13113", "hold12607", "hold12606", "hold11818", "u_in.wr_odd$_DFF_P_",
+    "hold13012", "hold13013", "hold13017", "hold13018", "hold13019", "hold13020", "hold13024",
+    "hold13028", "hold13033", "hold13037", "hold13040", "hold13323", "hold13325", "hold13330",
+    "hold13331", "hold13336", "hold13342", "hold13344", "hold13351", "hold13355", "hold13356",
+    "hold13357", "hold13358", "hold13360", "hold13362", "hold13365", "hold13369", "hold13370",
+    "hold13372", "hold13373", "hold13374", "hold13376", "hold13377", "hold13378", "hold13383",
+    "hold13384", "hold13388", "hold13395", "hold13397", "hold13399", "hold13404", "hold13408",
+    "hold13410", "hold13412", "hold11874", "hold11872", "hold11880", "hold11878", "hold12890",
+    "hold11876", "hold12895", "hold12896", "hold11675", "hold11599", "hold11627", "hold11671",
+    "hold11701", "hold12907", "hold12914", "hold12910", "hold12915", "hold12918", "hold12919",
+    "hold12968", "hold12920", "hold12922", "hold12921", "hold12924", "hold12932", "hold12930",
+    "hold12928", "hold12934", "hold12927", "hold12987", "hold12989", "hold12933", "hold12986",
+    "hold12936", "hold12952", "hold12939", "hold12938", "hold12944", "hold12942", "hold12946",
+    "hold12948", "hold12951", "hold11873", "hold11871", "hold11879", "hold11877", "hold11888",
+    "hold11875", "hold11890", "hold11893", "hold11674", "hold11598", "hold11626", "hold11670",
+    "hold11700", "hold11895", "hold11799", "hold11748", "hold11761", "hold11899", "hold11759",
+    "hold11791", "hold11753", "hold11774", "hold11741", "hold11773", "hold11752", "hold11764",
+    "hold11776", "hold11782", "hold11771", "hold11721", "hold11699", "hold11763", "hold11755",
+    "hold11789", "hold11788", "hold11760", "hold11765", "hold11778", "hold11786", "hold11783",
+    "hold11780", "hold11720", "hold11698", "u_in.wr_odd$_DFF_P_",
 ]
-reason = "the ECO patches the routed frozen layout in place: the swap multiplexers take the place of 4 hold buffers on the old staging paths, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
+reason = "the ECO patches the routed frozen layout in place: the swap multiplexers take the place of 129 hold buffers on the old staging paths, and the parity flop u_in.wr_odd joins the clock tree as a new sink"
 
-# Size of the patch: 64 swap multiplexers, the parity flop, its AND gate
-# and two inverters on the select, then the cells of timing repair, most of
-# them hold padding on the new staging paths (about 70 on release 1.1, 29
-# on release 1.2)
 [[goal]]
 figure = "cells_added"
 min = 68
@@ -88,11 +103,11 @@ max = 150
 
 # Cells removed: the hold buffers that fed only the replaced staging inputs.
 # Their number follows the frozen layout's hold repair (16 on release 1.0,
-# 52 on release 1.1, 4 on release 1.2), so the bound leaves room for a later
-# frozen layout.
+# 52 on release 1.1, 4 on release 1.2, 129 on release 1.3), so the bound
+# leaves room for a later frozen layout.
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 200
 
 # Committed hand-off views, which make signoff builds again before the run
 [[rebuilt]]
