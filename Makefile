@@ -159,15 +159,17 @@ port-paths:
 		[ $$code -eq 0 ] && ! grep -q '^report_port_paths: FAIL' $(PORTS_WORK)/$$corner.log || exit 1; \
 	done
 
-# Both levels to GDS and their views, then for each level the whole
+# The three levels to GDS and their views, then for each level the whole
 # sign-off and the project's own checks on its final layout; a miss of any
 # of them fails the target
 SIGNOFF_ARGS ?=
 ECO_RESULTS_DIR := $(BUILD)/eco/results
+MECO_RESULTS_DIR := $(BUILD)/meco/results
 
 signoff: gds
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views VIEW_DESIGNS="pdaf pdaf_eco"
+	$(MAKE) --no-print-directory meco
+	$(MAKE) --no-print-directory views VIEW_DESIGNS="pdaf pdaf_eco pdaf_meco"
 	signoff run signoff/pdaf.toml --out $(BUILD)/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-sim
@@ -176,7 +178,8 @@ signoff: gds
 	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf CLOCKS_LAYOUT=$(RESULTS_DIR)/6_final.def \
 		CLOCKS_SPEF=$(RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory check-layout-final
-	$(MAKE) --no-print-directory check-views VIEW_DESIGNS="pdaf pdaf_eco"
+	$(MAKE) --no-print-directory check-layout-spares-fault SPARES_FAULT_LAYOUT=$(RESULTS_DIR)/6_final.def
+	$(MAKE) --no-print-directory check-views VIEW_DESIGNS="pdaf pdaf_eco pdaf_meco"
 	signoff run signoff/pdaf_eco.toml --out $(BUILD)/signoff/eco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-fourstate
 	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(abspath $(ECO_RESULTS_DIR)) SCAN_DIR=$(BUILD)/eco/scan
@@ -185,6 +188,17 @@ signoff: gds
 	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf_eco CLOCKS_LAYOUT=$(ECO_RESULTS_DIR)/6_final.def \
 		CLOCKS_SPEF=$(ECO_RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory eco-check-layout
+	signoff run signoff/pdaf_meco.toml --out $(BUILD)/signoff/meco -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory meco-fourstate
+	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(abspath $(MECO_RESULTS_DIR)) SCAN_DIR=$(BUILD)/meco/scan
+	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(MECO_RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
+	$(MAKE) --no-print-directory check-hold-buffers HOLD_BUFFERS_NAME=pdaf_meco HOLD_BUFFERS_NETLIST=$(MECO_RESULTS_DIR)/6_final.v
+	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf_meco CLOCKS_LAYOUT=$(MECO_RESULTS_DIR)/6_final.def \
+		CLOCKS_SPEF=$(MECO_RESULTS_DIR)/6_final.spef
+	LAYOUT_FILE=$(MECO_RESULTS_DIR)/6_final.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_layout.tcl
+	$(MAKE) --no-print-directory check-masks MASKS_FINAL=$(MECO_RESULTS_DIR)/6_final.def
+	$(MAKE) --no-print-directory check-masks-fault
+	$(MAKE) --no-print-directory meco-edit-fault
 
 # Floorplan and scan targets on the frozen design's final layout
 .PHONY: check-layout-final
@@ -236,6 +250,38 @@ eco-src:
 		patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 
+# Metal-only fix sources: copies of the frozen RTL, bench and reference
+# model with the patches in meco/ applied in name order
+MECO_DIR := $(BUILD)/meco
+MECO_SRC := $(MECO_DIR)/src
+
+.PHONY: meco-src
+meco-src:
+	rm -rf $(MECO_SRC) && mkdir -p $(MECO_SRC)
+	cp -r rtl tb model $(MECO_SRC)/
+	for patch in $(sort $(wildcard meco/*.patch)); do \
+		echo "meco: applying $$patch"; \
+		patch --no-backup-if-mismatch -s -p1 -d $(MECO_SRC) < $$patch || exit 1; \
+	done
+
+# Metal-only fix cases in tests/cases/meco, written and checked by the
+# patched reference model
+.PHONY: meco-model
+meco-model: meco-src
+	$(PYTHON) $(MECO_SRC)/model/gen_cases.py --h-range $(H_RANGE) --meco --out tests/cases
+	$(PYTHON) $(MECO_SRC)/model/pdaf_model.py --selftest --cases tests/cases
+
+# Four-state simulation of the metal-only fix RTL through both resets
+.PHONY: meco-fourstate
+meco-fourstate: meco-src
+	sed -e 's#^rtl/#$(MECO_SRC)/rtl/#' -e 's#^tb/#$(MECO_SRC)/tb/#' tb/fourstate/pdaf_fourstate_tb.f > $(MECO_DIR)/fourstate.f
+	$(MAKE) --no-print-directory fourstate FOURSTATE_LIST=$(MECO_DIR)/fourstate.f
+
+# Sign-off groups of the metal-only fix that CI runs on every landing
+.PHONY: ci-signoff-meco
+ci-signoff-meco: meco-src
+	signoff run signoff/pdaf_meco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-meco
+
 # Four-state simulation of the patched RTL through both resets
 .PHONY: eco-fourstate
 eco-fourstate: eco-src
@@ -254,8 +300,38 @@ check-restitch: equivalence-restitch
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/restitch/restitched.odb \
 		SCAN_CHAINS=$(BUILD)/restitch/scan_chains.txt SCAN_DIR=$(BUILD)/restitch/scan
 
+# Masks of a changed layout against the layout it started from, layer by
+# layer. A metal-only fix keeps M6 to M9 and V5 to V9 as built
+MASKS_START ?= $(RESULTS_DIR)/6_final.def
+MASKS_FINAL ?=
+MASKS_HOLD ?= M6,M7,M8,M9,V5,V6,V7,V8,V9
+MASKS_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+MASKS_OUT ?= $(BUILD)/masks
+MASKS_COMPARE = $(PYTHON) scripts/compare_def_layers.py --lef $(MASKS_LEF) --hold $(MASKS_HOLD)
+
+.PHONY: check-masks check-masks-fault
+check-masks:
+	@test -n "$(MASKS_FINAL)" || { echo "check_masks: FAIL MASKS_FINAL names no layout"; exit 1; }
+	@$(MASKS_COMPARE) $(MASKS_START) $(MASKS_FINAL)
+
+# A bad input for check-masks: a copy of the start with one M6 wire moved by
+# 4 database units, which the comparison must report as a held mask changed
+check-masks-fault:
+	@mkdir -p $(MASKS_OUT)
+	@awk -v layer=M6 -v shift=4 -f tests/move_def_wire.awk $(MASKS_START) > $(MASKS_OUT)/moved_m6.def
+	@set -o pipefail; $(MASKS_COMPARE) $(MASKS_START) $(MASKS_OUT)/moved_m6.def 2>&1 | tee $(MASKS_OUT)/fault.log; \
+	code=$$?; \
+	rm -f $(MASKS_OUT)/moved_m6.def; \
+	if [ $$code -eq 1 ] && grep -q '^compare_def_layers: held mask M6 changed' $(MASKS_OUT)/fault.log; then \
+		echo "check_masks_fault: PASS the moved M6 wire was caught"; \
+	else \
+		echo "check_masks_fault: FAIL the comparison exited $$code without naming M6 as changed"; \
+		exit 1; \
+	fi
+
 # Everything CI runs on a landing
-ci: ci-signoff ci-signoff-eco fourstate place equivalence check-restitch check-layout scan-sim early
+ci: ci-signoff ci-signoff-eco ci-signoff-meco fourstate place equivalence check-restitch check-layout \
+	check-layout-spares-fault scan-sim early
 
 include tools/sim.mk
 include tools/flow.mk
@@ -264,4 +340,7 @@ include tools/fourstate.mk
 include tools/scan.mk
 -include tools/eco.mk
 -include tools/eco_sim.mk
+-include tools/meco_sim.mk
 -include tools/views.mk
+-include tools/meco.mk
+-include tools/meco_route.mk
