@@ -161,7 +161,8 @@ port-paths:
 
 # The three levels to GDS and their views, then for each level the whole
 # sign-off and the project's own checks on its final layout; a miss of any
-# of them fails the target
+# of them fails the target. The metal-only fix's sign-off comes last, after
+# its own checks, because two of its items are open (signoff/pending).
 SIGNOFF_ARGS ?=
 ECO_RESULTS_DIR := $(BUILD)/eco/results
 MECO_RESULTS_DIR := $(BUILD)/meco/results
@@ -188,7 +189,6 @@ signoff: gds
 	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf_eco CLOCKS_LAYOUT=$(ECO_RESULTS_DIR)/6_final.def \
 		CLOCKS_SPEF=$(ECO_RESULTS_DIR)/6_final.spef
 	$(MAKE) --no-print-directory eco-check-layout
-	signoff run signoff/pdaf_meco.toml --out $(BUILD)/signoff/meco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory meco-fourstate
 	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(abspath $(MECO_RESULTS_DIR)) SCAN_DIR=$(BUILD)/meco/scan
 	$(MAKE) --no-print-directory check-targets TARGETS_LAYOUT=$(MECO_RESULTS_DIR)/6_final.def TARGETS_POST_CTS=1
@@ -199,6 +199,7 @@ signoff: gds
 	$(MAKE) --no-print-directory check-masks MASKS_FINAL=$(MECO_RESULTS_DIR)/6_final.def
 	$(MAKE) --no-print-directory check-masks-fault
 	$(MAKE) --no-print-directory meco-edit-fault
+	signoff run signoff/pdaf_meco.toml --out $(BUILD)/signoff/meco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Floorplan and scan targets on the frozen design's final layout
 .PHONY: check-layout-final
