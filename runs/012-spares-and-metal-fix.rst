@@ -37,8 +37,9 @@ corner cluster removed, the check fails:
    check_layout: MISS 21 cells lie farther than 30 um from a spare sdff, the worst 35.5 um (PHY_EDGE_ROW_0_1_Left_4226)
    check_layout: FAIL with 13 misses
 
-Two scripts needed a change for the spares: the scan stitch, the restitch,
-the layout check and the clock check pass over cells named ``spare_*``, and
+Other scripts needed a change for the spares: the scan stitch, the
+restitch, the layout check and the clock check pass over cells named
+``spare_*``, and
 the ECO patch no longer takes the spare flops for removed registers (it
 stopped on their tie nets). The restitch also counts clock inverters in a
 scan link, which the repair had made from a clock inverter and an inverter.
@@ -129,8 +130,8 @@ spare flops. On the new layout the patch removes 129 hold buffers on the
 old staging paths (4 on release 1.2), because the new layout's hold repair
 padded those paths more, so the ECO's frozen ``except`` list is the new
 patch report's and its target for removed cells was raised from 60 to 200,
-with the reason in ``signoff/pdaf_eco.toml``. The ECO added 68 patch cells
-and its repair; no start cell moved.
+with the reason in ``signoff/pdaf_eco.toml``. The ECO added 119 cells, the
+patch's 68 and 51 of repair, and no start cell moved.
 
 The metal-only fix
 ------------------
@@ -295,13 +296,20 @@ simulation of the patched RTL after both resets pass, targets check pass
 views of the three designs are built and committed, and ``make
 check-views`` passes on all of them (18 of 18 mode and corner checks).
 
-The ECO's sign-off ran in two partial runs (``build/signoff/eco-a`` with
-every group but mutants, rtl, drc and lvs, recorded, then
-``build/signoff/eco-b`` with those four): every check passed, with setup
-+44.1 ps at SS, hold +8.2 ps at FF, 119 cells added, 129 removed and none
-moved. A whole run of the ECO level was not made. On its final layout the
-scan flush passes 16 of 16 chains, the layout check, the targets check and
-the clock check pass, and it has 1,925 hold buffers.
+The ECO's figures were recorded in two partial runs (``build/signoff/eco-a``
+with every group but mutants, rtl, drc and lvs, then ``build/signoff/eco-b``
+with those four), and a whole run afterwards (``build/signoff/eco``)
+compared them with the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdaf_eco: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       18 of 18 items passed
+
+Setup +44.1 ps at SS, hold +8.2 ps at FF, 119 cells added, 129 removed and
+none moved. On its final layout the scan flush passes 16 of 16 chains, the
+layout check, the targets check and the clock check pass, and it has 1,925
+hold buffers.
 
 
 Mutant score

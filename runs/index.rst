@@ -117,7 +117,7 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 10,277, 10,287 (ECO)
    * - 012
-     - sign-off of ``pdaf`` with spares, ``pdaf_eco`` in two partial runs, ``pdaf_meco`` (two goals open)
+     - sign-off of ``pdaf`` with spares and ``pdaf_eco`` (pass), ``pdaf_meco`` (two goals open)
      - cb326f5
      - +44.3, +44.1 (ECO), +44.4 (fix)
      - 0

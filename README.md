@@ -40,8 +40,7 @@ made. Since release 1.2:
   ([the plan's Spares section](doc/plan.rst)). SIGNOFF PASS on the new
   layout, figures recorded.
 - The ECO was taken again on the new database (129 hold buffers removed on
-  the old staging paths, against 4). Its function, logic, layout and timing
-  groups pass in two partial runs, figures recorded.
+  the old staging paths, against 4): SIGNOFF PASS, figures recorded.
 - `pdaf_meco` is made on the signed-off routed layout of `pdaf`: 27 spare
   gates and a spare flop, 74 nets changed and routed on M2 to M5, masks M6
   to M9 and V5 to V9 unchanged (`make check-masks`). Its sign-off passes
