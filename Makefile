@@ -201,6 +201,18 @@ signoff: gds
 	$(MAKE) --no-print-directory meco-edit-fault
 	signoff run signoff/pdaf_meco.toml --out $(BUILD)/signoff/meco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
+# Hold padding on each line SRAM's inputs beside that SRAM's clock latency
+# at SS, from a final netlist and the table that make check-clocks wrote for
+# the same design (a report; it fails only on input that it cannot read)
+SRAM_HOLD_NAME ?= pdaf
+SRAM_HOLD_NETLIST ?= $(RESULTS_DIR)/6_final.v
+
+.PHONY: report-sram-hold
+report-sram-hold:
+	@mkdir -p $(HOLD_BUFFERS_OUT)
+	python3 scripts/sram_hold_table.py $(SRAM_HOLD_NETLIST) $(CLOCKS_OUT)/$(SRAM_HOLD_NAME).csv \
+		--csv $(HOLD_BUFFERS_OUT)/$(SRAM_HOLD_NAME)_sram.csv
+
 # Floorplan and scan targets on the frozen design's final layout
 .PHONY: check-layout-final
 check-layout-final:

@@ -372,6 +372,10 @@ foreach clock_name $clock_names {
     figure $clock_name sram_latest $last $last_pin
     figure $clock_name sram_mean $mean
     figure $clock_name sram_lead $lead
+    # Each line SRAM's own latency, for the table of hold padding by SRAM
+    foreach pin_name [lsort [dict keys $times]] {
+        figure $clock_name sram_pin [dict get $times $pin_name] $pin_name
+    }
     puts [format "check_clocks: %s: %s line SRAMs %.1f to %.1f ps, %.1f ps ahead of the register mean (aim %s ps at SS)" \
               $session $clock_name $first $last $lead $sram_aim]
 }

@@ -152,6 +152,7 @@ that results survive a fresh clone:
 | `make check-clocks` | Clock figures of a final layout on its extracted parasitics |
 | `make port-paths` | Worst port path of each interface at SS and FF |
 | `make check-hold-buffers` | Hold buffers of a final netlist by the class of endpoint they pad, at most 4,089 |
+| `make report-sram-hold` | Hold buffers on each line SRAM's inputs beside its clock latency at SS, after `make check-clocks` |
 | `make hold-by-class` | Hold slack of the endpoints near a miss by class, on extracted or estimated wires |
 | `make check-restitch` | The scan chains' order by clock leaf applied to the placed database: equivalence proof and scan flush |
 | `make eco` | The ECO stage on the routed frozen database, to GDS |
