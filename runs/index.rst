@@ -125,3 +125,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,553, 10,553 (ECO), 10,553 (fix)
+   * - 013
+     - release 1.3: ``pdaf`` and ``pdaf_eco`` pass with the release bars, ``pdaf_meco`` open only on the two 'tool:' goals
+     - 67ec938
+     - +44.3, +44.1 (ECO), +44.4 (fix)
+     - 0
+     - +7.4, +8.2 (ECO), +7.4 (fix)
+     - 0
+     - 0
+     - 10,553, 10,553 (ECO), 10,553 (fix)

@@ -28,38 +28,41 @@ sticky bit STATUS[4] INVALID_BLOCK with spare cells and metal alone
 scripted stages on the routed database of `pdaf`, with their RTL, testbench
 and model changes as patches in `eco/` and `meco/`.
 
-The latest release is 1.2. Release 1.3,
-with spares and the metal-only fix, is not cut yet: its layouts are built
-and signed off level by level ([runs/012](runs/012-spares-and-metal-fix.rst)),
-but the release run of all three levels from a clean checkout has not been
-made. Since release 1.2:
+**Release 1.3 is commit 67ec938** ([runs/013](runs/013-release.rst)): a
+clean checkout's `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` gave
+SIGNOFF PASS for `pdaf` and `pdaf_eco` with every own script passing, and
+for `pdaf_meco` every check and own script passed but two goals, which
+sign-off's release bars do not let stand open. Those two are the 'tool:'
+rows of `signoff/pending`: sign-off counts cells by instance name, so the
+spare flop that the fix renames as the RTL names its register reads as
+one cell added and one removed, while its base-layer check finds no cell
+changed; the metal-only stage's own check of masters and places stands in.
+Since release 1.2:
 
 - `pdaf` carries 131 spare clusters, 2,096 cells and 233.0 um2 (2.19% of the
   routed standard-cell area), so that every cell has a spare of each kind
   within 30 um (worst 24.0 um); the layout check holds that rule
-  ([the plan's Spares section](doc/plan.rst)). SIGNOFF PASS on the new
-  layout, figures recorded.
+  ([the plan's Spares section](doc/plan.rst)).
 - The ECO was taken again on the new database (129 hold buffers removed on
-  the old staging paths, against 4): SIGNOFF PASS, figures recorded.
+  the old staging paths, against 4).
 - `pdaf_meco` is made on the signed-off routed layout of `pdaf`: 27 spare
   gates and a spare flop, 74 nets changed and routed on M2 to M5, masks M6
-  to M9 and V5 to V9 unchanged (`make check-masks`). Its sign-off passes
-  every check but two goals, listed in `signoff/pending`: sign-off counts
-  cells by name, so the spare flop renamed as the RTL names its register
-  reads as one cell added and one removed, while its base-layer check finds
-  no cell changed.
+  to M9 and V5 to V9 unchanged (`make check-masks`).
 
-**Release 1.2 is commit d63749c** ([runs/011](runs/011-release.rst)),
-**release 1.1 is commit ce1dbbc** ([runs/009](runs/009-release.rst)) and
-**release 1.0 is commit 465bf73** ([runs/007](runs/007-release.rst)). Each
-is built by `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` from a
-checkout of its commit (with `build/` empty), and gave SIGNOFF PASS for
-`pdaf` and `pdaf_eco` with every own script passing.
+Earlier releases: **release 1.2 is commit d63749c**
+([runs/011](runs/011-release.rst)), **release 1.1 is commit ce1dbbc**
+([runs/009](runs/009-release.rst)) and **release 1.0 is commit 465bf73**
+([runs/007](runs/007-release.rst)). Each is built by
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` from a checkout of its
+commit (with `build/` empty), and gave SIGNOFF PASS for `pdaf` and
+`pdaf_eco` with every own script passing; they have no `pdaf_meco`.
 
 The figures below come from the sign-off runs of
 [runs/012](runs/012-spares-and-metal-fix.rst), on layouts built from the
 inputs of commit cb326f5, with the figures recorded in `runs/signoff.csv`
-by the commit that adds runs/012.
+by the commit that adds runs/012. The release run of 1.3 (runs/013) built
+the same layouts (equal final DEFs) and gave the same figures but the mutant
+score of `pdaf_eco` (96.7%, as its draw left out one mutant).
 
 | Target | Limit | `pdaf` | `pdaf_eco` | `pdaf_meco` |
 |---|---|---|---|---|
@@ -95,13 +98,18 @@ built by `make views` and checked by `make check-views` (port slacks of
 each corner's timing model of each mode within 10 ps of the routed
 netlist); the chip team's guide is [doc/integration.rst](doc/integration.rst).
 
-What is open: the two goals of `pdaf_meco` in `signoff/pending`, and the
-release run of release 1.3. Known weaknesses are listed in the run records:
-the metal-only reroute keeps only the default spacing, not the clock rule's
-double spacing, beside clock wires (runs/012); the spare layout took 2,005
-hold buffers against release 1.2's 1,534, nearly all on the line SRAMs'
-write paths, and its SRAM clock lead is 69.0 ps at SS against the 85 ps
-aimed at (runs/012); the ECO's target for removed cells was raised to 200
+What is open: the two goals of `pdaf_meco` in `signoff/pending`, so that
+`pdaf_meco` has no SIGNOFF PASS under the release bars (runs/013). Known
+weaknesses are listed in the run records: the metal-only reroute keeps
+only the default spacing, not the clock rule's double spacing, beside
+clock wires (runs/012); the spare layout took 2,005 hold buffers against
+release 1.2's 1,534, nearly all on the line SRAMs' write paths, and its
+SRAM clock lead is 69.0 ps at SS against the 85 ps aimed at (runs/012).
+`make report-sram-hold` shows the cause (runs/013): six SRAMs whose clock
+leads the register mean by 46 ps or less carry 954 of the 1,261 buffers
+on SRAM inputs, because the tree stage feeds each SRAM's buffer from a
+nearby tree net, and near those six only leaf nets were in reach. No
+remedy was built; the ECO's target for removed cells was raised to 200
 because it follows the frozen layout's hold repair (runs/012); hold at FF
 has 7.4 ps in hand (runs/012); the repair takes one hold margin for every
 endpoint class (runs/010); no designed clock trunk was built and the LVT
