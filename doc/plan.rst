@@ -580,7 +580,8 @@ pins facing a shared channel of about 16 um, and the pairs abut back to back.
 Each channel holds the two slices, the macros' clock buffers and the
 write-data fan-out. Hold padding is 1,534 buffers (122 um2) on release 1.2,
 against 8,178 (672 um2) on release 1.1, and the routed utilization 54.2%
-against 55.0% (runs/010). Each residue class's five macros sit together, so each
+against 55.0% (runs/010). Release 1.3, with spares, has 2,005 buffers
+(161 um2) at 54.5% (runs/012, runs/013). Each residue class's five macros sit together, so each
 class's rotation mux sits in the centre band beside its macros.
 
 Pin plan
@@ -679,6 +680,15 @@ hold buffers. The aim is 85 ps at SS, about 40 ps at FF. The cost falls on
 the write paths into the macros, which have several hundred ps of setup to
 spare. Timing that rests on the macro's typical-only view is an estimate
 and carries a 10% derate.
+
+The tree stage gives each macro a clock buffer of its own and feeds it from
+the tree net nearest in time and place, so a macro's lead is only as good
+as the nets within reach. On release 1.3's layout the macros lead by 69.0
+ps on average at SS (33.7 ps at FF), from 103.3 ps down to 33.2 ps: near
+six macros only leaf nets were in reach, and those six, which lead by
+46 ps or less, carry 954 of the 1,261 hold buffers on macro inputs
+(``make report-sram-hold``, runs/013). A feed of their own for such macros,
+from an earlier net, is the remedy that runs/013 names; it is not built.
 
 Hold repair keeps 5 ps in hand on estimated wires, at the clock tree and
 at global routing, and the repair on the routed extraction takes what the
