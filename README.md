@@ -182,7 +182,7 @@ to the placed database, proved equal to the RTL and flushed; the layout
 check and its failure on a layout without one spare cluster; and
 `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 5230931 passed in 15.2 minutes.
+A dry run of `bash .ci/run` on a clean clone of a8e979d passed in 14.6 minutes.
 
 ## Repository
 
