@@ -134,3 +134,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,553, 10,553 (ECO), 10,553 (fix)
+   * - 014
+     - trial of a feed buffer for late line SRAM clocks, to GDS, in no release (hold buffers 1,479 against 2,005; no sign-off)
+     - 716608f with runs/014-sram-clock-feed.patch
+     - +26.4 (the flow's last report)
+     - not read
+     - +8.6 (the flow's last report, FF)
+     - not read
+     - not run
+     - not read
