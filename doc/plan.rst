@@ -688,7 +688,10 @@ ps on average at SS (33.7 ps at FF), from 103.3 ps down to 33.2 ps: near
 six macros only leaf nets were in reach, and those six, which lead by
 46 ps or less, carry 954 of the 1,261 hold buffers on macro inputs
 (``make report-sram-hold``, runs/013). A feed of their own for such macros,
-from an earlier net, is the remedy that runs/013 names; it is not built.
+from an earlier net, is the remedy that runs/013 names. A trial of it
+(runs/014, in no release) brought the hold buffers to 1,479 and the lead to
+77.7 ps at SS, but the flow's setup slack at SS fell by 11.9 ps; it is not
+in the layout.
 
 Hold repair keeps 5 ps in hand on estimated wires, at the clock tree and
 at global routing, and the repair on the routed extraction takes what the

@@ -108,8 +108,9 @@ SRAM clock lead is 69.0 ps at SS against the 85 ps aimed at (runs/012).
 `make report-sram-hold` shows the cause (runs/013): six SRAMs whose clock
 leads the register mean by 46 ps or less carry 954 of the 1,261 buffers
 on SRAM inputs, because the tree stage feeds each SRAM's buffer from a
-nearby tree net, and near those six only leaf nets were in reach. No
-remedy was built; the ECO's target for removed cells was raised to 200
+nearby tree net, and near those six only leaf nets were in reach. A
+trial feed buffer for late SRAMs (runs/014, in no release, not signed off)
+cut the hold buffers to 1,479 but took 11.9 ps of the flow's setup slack; the ECO's target for removed cells was raised to 200
 because it follows the frozen layout's hold repair (runs/012); hold at FF
 has 7.4 ps in hand (runs/012); the repair takes one hold margin for every
 endpoint class (runs/010); no designed clock trunk was built and the LVT
