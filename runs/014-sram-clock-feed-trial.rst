@@ -75,14 +75,22 @@ take 119 to 160 buffers each (slices 0, 5, 6, 7 and 9, leading by 60 to
 64 ps), so a lead of about 65 ps at SS is still short for their write
 data; the feed's 45 ps guess left them 16 to 22 ps later than aimed at the
 tree stage.
-Setup at SS in the flow's own report fell by 11.9 ps; the path behind that
-was not read.
+Setup at SS in the flow's own report fell by 11.9 ps. A scratch timing
+session at SS on each routed layout and its extraction (the functional
+constraints, propagated clocks, none of sign-off's derates; not committed)
+read the worst ``clk`` path of the trial as ``s_axis_tdata[10]`` ->
+``u_in.port_beat[10]``, +29.0 ps through three hold buffers, then a
+correlation lane, ``u_corr.g_vlane[2].u_lane.pairs[29]``, +33.6 ps; on the
+release layout the same session read +40.9 ps (``u_fmt.queue_tail[64]``).
+Neither of the trial's paths runs through a line SRAM: the loss is at an
+input port's hold padding and in the core, where the changed tree moved
+the repair.
 
 Not done
 --------
 
 No sign-off run, scan flush, layout check or ECO and metal-only stage on
-this layout, and the setup loss was not examined. Taking the change into
+this layout; why the port path took three hold buffers was not examined. Taking the change into
 the frozen layout would move every cell of ``pdaf`` and so needs the ECO's
 and the fix's stages again, their frozen tables, the views and a new
 release run.
