@@ -110,7 +110,8 @@ leads the register mean by 46 ps or less carry 954 of the 1,261 buffers
 on SRAM inputs, because the tree stage feeds each SRAM's buffer from a
 nearby tree net, and near those six only leaf nets were in reach. A
 trial feed buffer for late SRAMs (runs/014, in no release, not signed off)
-cut the hold buffers to 1,479 but took 11.9 ps of the flow's setup slack; the ECO's target for removed cells was raised to 200
+cut the hold buffers to 1,479 but took 11.9 ps of the flow's setup
+slack. Further: the ECO's target for removed cells was raised to 200
 because it follows the frozen layout's hold repair (runs/012); hold at FF
 has 7.4 ps in hand (runs/012); the repair takes one hold margin for every
 endpoint class (runs/010); no designed clock trunk was built and the LVT
@@ -120,7 +121,8 @@ blocks the kit's clock gate with its test enable held high (runs/008); the
 ECO's and the fix's frozen tables name cells of this frozen layout; and
 the mutant score moves between 93.3% and 96.7% across runs of the same
 inputs, because the mutant `pdaf_solve.v:429 sol_by[8] stuck at 1` is in
-the draw or not by the sign-off tool's hash order (runs/012). That mutant
+the draw or not by the sign-off tool's hash order (runs/012; the release
+run of runs/013 drew it for `pdaf` and `pdaf_meco` but not `pdaf_eco`). That mutant
 and the clock-gate test-enable mutant survive; the testbench README argues
 that no port shows either. The better test they call for checks the
 `sol_*` hold values and the gate's test enable inside the block (a formal
