@@ -59,9 +59,39 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Sort the cells. The spare flops are tied off and stay out of the scan
-# checks; the spare rule below covers them.
+# Spare flops that a metal-only fix takes keep their spare names; its spare
+# map (SPARE_MAP, the map's CSV file) gives them and the registers they
+# implement, and they join the scan checks
 source [file join [file dirname [info script]] .. flow spare_lib.tcl]
+set taken_spares [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    if {![file readable $::env(SPARE_MAP)]} {
+        puts "check_layout: MISS the spare map $::env(SPARE_MAP) cannot be read"
+        exit 1
+    }
+    set channel [open $::env(SPARE_MAP)]
+    set rows [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $rows 0] ne "gate,master,function,spare,cluster,x_um,y_um,offset_um,wire_um,connections"} {
+        puts "check_layout: MISS the spare map $::env(SPARE_MAP) does not start with the map's header"
+        exit 1
+    }
+    foreach row [lrange $rows 1 end] {
+        set fields [split $row ,]
+        if {[llength $fields] != 10} {
+            puts "check_layout: MISS the spare map line '$row' does not have 10 fields"
+            exit 1
+        }
+        lassign $fields gate master
+        set spare [lindex $fields 3]
+        if {[regexp {^(DFF|SDF)} $master]} {
+            dict set taken_spares $spare $gate
+        }
+    }
+}
+
+# Sort the cells. The spare flops that no fix takes are tied off and stay
+# out of the scan checks; the spare rule below covers them.
 set macros {}
 set cells {}
 set flops {}
@@ -75,11 +105,28 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
     if {[regexp {^(DFF|SDF)} [$master getName]]} {
-        if {[spare_is [$inst getName]]} {
+        set name [$inst getName]
+        set clock [[$inst findITerm CLK] getNet]
+        set tied [expr {$clock ne "NULL" && [regexp {^spare_c[0-9]+_tie$} [$clock getName]]}]
+        if {[dict exists $taken_spares $name]} {
+            lappend flops $inst
+            puts "check_layout: spare flop $name implements [dict get $taken_spares $name] (spare map)"
+            if {$tied} {
+                miss "the spare map takes $name, but its clock pin is still tied off"
+            }
+        } elseif {[spare_is $name]} {
             incr spare_flops
+            if {!$tied} {
+                miss "spare flop $name is not tied off, and no spare map takes it"
+            }
         } else {
             lappend flops $inst
         }
+    }
+}
+dict for {name gate} $taken_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        miss "the spare map takes $name for $gate, but the layout has no such cell"
     }
 }
 puts "check_layout: [llength $macros] macros, [llength $cells] cells, [llength $flops] flops and $spare_flops spare flops"

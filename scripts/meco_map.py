@@ -1395,7 +1395,7 @@ def write_patch(args, out_dir, polarity, shared):
 
 # The extracted patch as expressions in the old netlist
 def patch_edits_unmapped(record, old_model):
-    edits = {"add": [], "connect": [], "rename": [], "expressions": record["expressions"]}
+    edits = {"add": [], "connect": [], "implements": [], "expressions": record["expressions"]}
     port_net = {}
     for entry in record["inputs"]:
         port_net[entry["port"]] = entry["net"]
@@ -1449,9 +1449,12 @@ def apply_edits(old_model, edits):
         inst.pins[pin] = net
     for name, cell, pins in edits["add"]:
         copy.insts[name] = Instance(cell, name, dict(pins))
-    for old_name, new_name in edits["rename"]:
-        inst = copy.insts.pop(old_name)
-        copy.insts[new_name] = Instance(inst.cell, new_name, inst.pins)
+    # The model reads each spare flop under the name of the register that it
+    # implements, so that its endpoints meet the synthesized netlist's; the
+    # layout keeps the spare's own name
+    for spare_name, register in edits["implements"]:
+        inst = copy.insts.pop(spare_name)
+        copy.insts[register] = Instance(inst.cell, register, inst.pins)
     if port_outputs:
         copy.alias = dict(getattr(copy, "alias", {}))
         for port, net in port_outputs.items():
@@ -1848,9 +1851,10 @@ def write_scan_chains(path, source, flops):
             fail(f"{flop['following'].name} is in no chain of {source}")
         index, position = flop["place"]
         length, members, inversion = chains[index]
-        members.insert(position, flop["entry"]["name"])
+        members.insert(position, flop["spare"]["name"])
         chains[index] = (length + 1, members, 1 - inversion)
-    lines = [f"# The chains of {source} with the flops of the metal-only fix. Each chain line gives index, "
+    lines = [f"# The chains of {source} with the flops of the metal-only fix, under their spare instance "
+             "names (map.csv gives the register each implements). Each chain line gives index, "
              "length and inversion (1 if scan_out shows the complement of scan_in), then the flops from "
              "scan_in to scan_out."]
     for index in sorted(chains):
@@ -1899,7 +1903,7 @@ def assign(args):
     # List the edits
     net_name = plan["net_name"]
     mapped_port_net = plan["mapped_port_net"]
-    edits = {"add": [], "connect": [], "rename": [], "expressions": None}
+    edits = {"add": [], "connect": [], "implements": [], "expressions": None}
     for inst in plan["gates"]:
         for pin, net in sorted(inst.pins.items()):
             edits["connect"].append((plan["taken"][inst.name]["name"], pin, net_name[net]))
@@ -1915,7 +1919,7 @@ def assign(args):
         if entry["inst"] is None:
             fail(f"output port {entry['pin']} has no buffer to take the patch")
         edits["connect"].append((entry["inst"], entry["pin"], net_name[mapped_port_net[entry["port"]]]))
-    edits["rename"] = [(flop["spare"]["name"], flop["entry"]["name"]) for flop in flops]
+    edits["implements"] = [(flop["spare"]["name"], flop["entry"]["name"]) for flop in flops]
 
     # Check the edited old netlist
     check_edits(old_model, new_model, library, args, edits, "mapped patch on spares")
@@ -1971,6 +1975,8 @@ def assign(args):
     for flop in flops:
         text.append(f"{flop['entry']['name']} takes {flop['spare']['name']}: clock {flop['leaf']} "
                     f"(as {flop['neighbour']}), scan enable {flop['enable']}.")
+        text.append(f"  The spare keeps its instance name {flop['spare']['name']} in the netlist, the views and "
+                    f"the scan chain list; it implements register {flop['entry']['name']}.")
         text.append(f"  Scan: {flop['chain']}; {flop['added_um']:.1f} um more scan wire.")
     text += ["", "Endpoint pins moved to the patch:"]
     text += [f"  {entry['inst']}/{entry['pin']} ({entry['endpoint']}): {entry['old_net']} -> "
@@ -2038,10 +2044,6 @@ def tcl_word(text):
     if re.fullmatch(r"[\w.:/-]+", text):
         return text
     return "{" + text + "}"
-
-
-def odb_name(name):
-    return re.sub(r"([\[\]])", r"\\\1", name)
 
 
 def write_edit_script(path, edits, created, old_model, placement, flops, spares):
@@ -2157,12 +2159,9 @@ def write_edit_script(path, edits, created, old_model, placement, flops, spares)
             lines.append(f"meco_connect {tcl_word(placement.raw(inst))} {pin} {target}")
         lines.append(f"puts \"meco: {title.lower()}, $meco_connections pins so far\"")
         lines.append("")
-    lines.append("# Give each new flop the register name of the synthesized netlist")
-    for old_name, new_name in edits["rename"]:
-        lines.append(f"if {{![[meco_inst {tcl_word(placement.raw(old_name))}] rename {tcl_word(odb_name(new_name))}]}} {{")
-        lines.append(f"    error \"meco: cannot rename {old_name}\"")
-        lines.append("}")
-        lines.append(f"puts {{meco: {old_name} renamed {new_name}}}")
+    lines.append("# Each spare flop keeps its own instance name; map.csv gives the register it implements")
+    for spare_name, register in edits["implements"]:
+        lines.append(f"puts {{meco: {spare_name} implements register {register}}}")
     lines.append("")
     lines.append("# List the nets whose pins changed")
     lines.append("set meco_changed_nets [lsort -unique $meco_changed_nets]")
@@ -2182,7 +2181,18 @@ def verify(args):
     out_dir.mkdir(parents=True, exist_ok=True)
     library = Library(args.liberty, out_dir / "liberty_cache.json")
     constants = {port: int(value or 0) for port, _, value in (item.partition("=") for item in args.const)}
-    old = Model(Netlist(args.old_netlist), library, constants, args.ignore_port)
+    old_netlist = Netlist(args.old_netlist)
+    if args.map:
+        # Read each spare flop that the map takes under the register it implements
+        with open(args.map, newline="") as stream:
+            pairs = [(row["spare"], row["gate"]) for row in csv.DictReader(stream) if row["master"] == args.spare_flop]
+        for spare_name, register in pairs:
+            if spare_name not in old_netlist.insts:
+                fail(f"{args.old_netlist} has no spare {spare_name}, which {args.map} takes for {register}")
+            inst = old_netlist.insts.pop(spare_name)
+            old_netlist.insts[register] = Instance(inst.cell, register, inst.pins)
+        note(f"{len(pairs)} spare flops read as the registers that {args.map} gives")
+    old = Model(old_netlist, library, constants, args.ignore_port)
     new = Model(Netlist(args.new_netlist), library, constants, args.ignore_port)
     note(f"comparing {args.old_netlist} ({len(old.netlist.insts)} cells) with {args.new_netlist}")
     failures = []
@@ -2210,6 +2220,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--mapped", nargs="*", default=[])
     parser.add_argument("--scan-chains")
+    parser.add_argument("--map", help="verify: map.csv, whose spare flops are read as their registers")
     parser.add_argument("--cells", nargs="*", default=[])
     parser.add_argument("--spare-flop", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--const", nargs="*", default=["scan_en=0"])

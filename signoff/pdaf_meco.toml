@@ -67,14 +67,15 @@ workload = "test=workload"
 
 # Metal-only fix on the routed layout of pdaf: no cell added, removed or
 # moved, and the nine masks M6 to M9 and V5 to V9 as built. The spare flop
-# that becomes u_regs.status[4] is renamed and joins the clock tree as a new
-# sink on the leaf net of a nearby register.
+# spare_c099_sdff keeps its instance name, implements the register
+# u_regs.status[4] (the spare map gives it), and joins the clock tree as a
+# new sink on the leaf net of a nearby register.
 [frozen]
 start = "build/flow/results/asap7/pdaf/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_c099_sdff", "u_regs.status[4]$_SDFF_PP0_"]
-reason = "the fix takes the spare flop spare_c099_sdff as the register u_regs.status[4] under the RTL's name, and clocks it from the leaf net of u_regs.cfg_bx[5] as a new sink of the clock tree"
+except = ["spare_c099_sdff"]
+reason = "the fix takes the spare flop spare_c099_sdff for the register u_regs.status[4] and clocks it from the leaf net of u_regs.cfg_bx[5], so the clock tree gains it as a new sink"
 
 [[goal]]
 figure = "cells_added"

@@ -8,26 +8,20 @@ set before [eco_note]
 # Rewire the spares as the map gives
 source $::env(MECO_EDIT_TCL)
 
-# Check that every cell stands where it stood, as the same master; only
-# the spare flop that the fix takes may have a new name
-proc cell_places {cells} {
-    lsort [lmap {name place} $cells {set place}]
+# Check that every cell stands where it stood, under the same name and as
+# the same master: the spare flops that the fix takes keep their names
+proc cell_table {cells} {
+    lsort -index 0 -stride 2 $cells
 }
 lassign $before cells nets
 set after [dict create]
 foreach inst [$block getInsts] {
     dict set after [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-if {[cell_places $cells] ne [cell_places $after]} {
+if {[cell_table $cells] ne [cell_table $after]} {
     error "edit: the cells or their places differ from the start; the fix may only rewire"
 }
-set renamed {}
-dict for {name place} $after {
-    if {![dict exists $cells $name]} {
-        lappend renamed $name
-    }
-}
-puts "edit: [dict size $after] cells in place, renamed: $renamed"
+puts "edit: [dict size $after] cells in place under their names"
 
 # Strip the wires of every net whose pins changed
 set touched [eco_touched_nets $before]
