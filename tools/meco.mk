@@ -21,8 +21,11 @@ MECO_THREADS ?= 4
 # gates at the m_axis_tdata port buffers need the spares of several clusters.
 MECO_REACH ?= 50
 
-# A netlist to compare with the synthesized one, such as the edited layout's
+# A netlist to compare with the synthesized one, such as the edited layout's;
+# for the edited layout, MECO_COMPARE_MAP names the spare map, whose spare
+# flops the comparison reads as the registers they implement
 MECO_COMPARE_NETLIST ?= $(MECO_OLD_NETLIST)
+MECO_COMPARE_MAP ?=
 
 # The combinational spare kinds and the spare flop. Each patch is mapped onto
 # all kinds, onto all but AND2 and OR2, and onto the three kinds that a
@@ -80,7 +83,8 @@ meco-map: meco-patch
 meco-compare:
 	@mkdir -p $(MECO_MAP_DIR)
 	@$(PYTHON) $(MECO_PROJECT)/scripts/meco_map.py verify --old-netlist $(MECO_COMPARE_NETLIST) \
-		--new-netlist $(MECO_NEW_NETLIST) --liberty $(MECO_ORFS_SLOW_LIB_FILES) --out $(MECO_MAP_DIR)
+		--new-netlist $(MECO_NEW_NETLIST) --liberty $(MECO_ORFS_SLOW_LIB_FILES) --out $(MECO_MAP_DIR) \
+		$(if $(MECO_COMPARE_MAP),--map $(MECO_COMPARE_MAP))
 
 # The metal-only stage on the signed-off routed layout: gatesyn for the
 # patched RTL, the spare map, then laypnr for the connections, the reroute

@@ -48,11 +48,13 @@ MECO_CHECK_ENV = TECH_LEF=$(ORFS_TECH_LEF) LEF_FILES="$(MECO_ROUTE_LEFS)" MECO_N
 .PHONY: meco-route meco-route-check
 meco-route: $(MECO_ROUTE_FINAL)
 
-# Every net but the changed ones becomes special wiring in the scratch layout
+# Every net but the changed ones becomes special wiring in the scratch
+# layout, and the wires of held nets with a non-default rule become routing
+# blockages as wide as that rule's spacing asks
 $(MECO_ROUTE_SCRATCH): $(MECO_PATCHED_DEF) $(MECO_ROUTE_NETS) $(FLOW_PROJECT)/scripts/meco_hold_nets.py
 	@test -n "$(ORFS_TECH_LEF)" || { echo "meco_route: ERROR no technology LEF from ORFS"; exit 1; }
 	$(MECO_HOLD) hold --def $(MECO_PATCHED_DEF) --nets $(MECO_ROUTE_NETS) \
-		--tech-lef $(ORFS_TECH_LEF) --out $@
+		--tech-lef $(ORFS_TECH_LEF) --bottom-layer $(MECO_BOTTOM_LAYER) --top-layer $(MECO_TOP_LAYER) --out $@
 
 $(MECO_ROUTE_ROUTED): $(MECO_ROUTE_SCRATCH) $(FLOW_PROJECT)/flow/meco_route.tcl
 	@mkdir -p $(MECO_ROUTE_LOGS) $(MECO_ROUTE_REPORTS)
