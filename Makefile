@@ -195,9 +195,12 @@ signoff: gds
 	$(MAKE) --no-print-directory check-hold-buffers HOLD_BUFFERS_NAME=pdaf_meco HOLD_BUFFERS_NETLIST=$(MECO_RESULTS_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-clocks CLOCKS_NAME=pdaf_meco CLOCKS_LAYOUT=$(MECO_RESULTS_DIR)/6_final.def \
 		CLOCKS_SPEF=$(MECO_RESULTS_DIR)/6_final.spef
-	LAYOUT_FILE=$(MECO_RESULTS_DIR)/6_final.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/check_layout.tcl
+	LAYOUT_FILE=$(MECO_RESULTS_DIR)/6_final.def SPARE_MAP=$(BUILD)/meco/map/map.csv FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit scripts/check_layout.tcl
 	$(MAKE) --no-print-directory check-masks MASKS_FINAL=$(MECO_RESULTS_DIR)/6_final.def
 	$(MAKE) --no-print-directory check-masks-fault
+	$(MAKE) --no-print-directory check-clock-spacing
+	$(MAKE) --no-print-directory check-clock-spacing-fault
 	$(MAKE) --no-print-directory meco-edit-fault
 	signoff run signoff/pdaf_meco.toml --out $(BUILD)/signoff/meco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
@@ -341,6 +344,46 @@ check-masks-fault:
 		echo "check_masks_fault: FAIL the comparison exited $$code without naming M6 as changed"; \
 		exit 1; \
 	fi
+
+# The clock rule around the nets that the metal-only fix rerouted: no wire
+# of a rerouted net runs beside a clock wire with a non-default rule closer
+# than that rule's spacing, and a rerouted clock net keeps its start rule,
+# width and spacing
+CLOCK_SPACING_DEF ?= $(MECO_RESULTS_DIR)/6_final.def
+CLOCK_SPACING_NETS ?= $(MECO_RESULTS_DIR)/2_edit_nets.txt
+CLOCK_SPACING_START ?= $(RESULTS_DIR)/6_final.def
+CLOCK_SPACING_OUT ?= $(BUILD)/clock-spacing
+CLOCK_SPACING = $(PYTHON) scripts/check_clock_spacing.py
+
+.PHONY: check-clock-spacing check-clock-spacing-fault
+check-clock-spacing:
+	@mkdir -p $(CLOCK_SPACING_OUT)
+	@$(CLOCK_SPACING) check --def $(CLOCK_SPACING_DEF) --nets $(CLOCK_SPACING_NETS) --tech-lef $(MASKS_LEF) \
+		--start $(CLOCK_SPACING_START) --report $(CLOCK_SPACING_OUT)/report.txt
+
+# Bad inputs for check-clock-spacing: a copy of the final layout with one
+# rerouted wire put one track beside a clock wire of the rule (beside), and
+# one with the rerouted clock net given that rule (rule); the check must
+# fail each with a finding of that kind
+check-clock-spacing-fault:
+	@mkdir -p $(CLOCK_SPACING_OUT)
+	@status=0; for kind in beside rule; do \
+		case $$kind in beside) finding=SPACING;; rule) finding=RULE;; esac; \
+		$(CLOCK_SPACING) fault --kind $$kind --def $(CLOCK_SPACING_DEF) --nets $(CLOCK_SPACING_NETS) \
+			--tech-lef $(MASKS_LEF) --out $(CLOCK_SPACING_OUT)/fault_$$kind.def || { status=1; continue; }; \
+		$(CLOCK_SPACING) check --def $(CLOCK_SPACING_OUT)/fault_$$kind.def --nets $(CLOCK_SPACING_NETS) \
+			--tech-lef $(MASKS_LEF) --start $(CLOCK_SPACING_START) --report $(CLOCK_SPACING_OUT)/fault_$$kind.txt \
+			> $(CLOCK_SPACING_OUT)/fault_$$kind.log 2>&1; \
+		code=$$?; \
+		grep -m 3 "FIND $$finding" $(CLOCK_SPACING_OUT)/fault_$$kind.log; \
+		rm -f $(CLOCK_SPACING_OUT)/fault_$$kind.def; \
+		if [ $$code -eq 1 ] && grep -q "FIND $$finding" $(CLOCK_SPACING_OUT)/fault_$$kind.log; then \
+			echo "check-clock-spacing-fault: PASS the $$kind fault was caught"; \
+		else \
+			echo "check-clock-spacing-fault: FAIL the check exited $$code on the $$kind fault without a $$finding finding"; \
+			status=1; \
+		fi; \
+	done; exit $$status
 
 # Everything CI runs on a landing
 ci: ci-signoff ci-signoff-eco ci-signoff-meco fourstate place equivalence check-restitch check-layout \

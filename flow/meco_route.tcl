@@ -76,10 +76,50 @@ puts "meco_route: detailed route done after [expr {[clock seconds] - $start}] s"
 if {![file exists $drc_report]} {
     fail "the router wrote no violation report $drc_report"
 }
+# A held net's wire inside the blockage that stands for a clock rule's
+# spacing (the clock net's own wire among them) is reported too; such a
+# violation between held shapes and a blockage alone is not in the layout,
+# since only the changed nets' wiring goes back, and is counted apart
 set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+set text [read $channel]
 close $channel
+set listed [dict create]
+foreach name $names {
+    dict set listed $name 1
+}
+set violations 0
+set blockage_only 0
+set entries [regexp -all -inline -line {^\s*(?:violation type:|srcs:).*$} $text]
+set kind ""
+foreach line $entries {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+        set kind $line
+        continue
+    }
+    set sources [split [string range $line 5 end]]
+    set sources [lsearch -all -inline -not -exact $sources ""]
+    set on_listed 0
+    set on_blockage 0
+    foreach source $sources {
+        if {[string match "net:*" $source] && [dict exists $listed [string range $source 4 end]]} {
+            set on_listed 1
+        } elseif {$source eq "obstruction:" || [string match "obstruction*" $source]} {
+            set on_blockage 1
+        }
+    }
+    if {$on_blockage && !$on_listed} {
+        incr blockage_only
+    } else {
+        incr violations
+    }
+}
+set reported [regexp -all -line {^\s*violation type:} $text]
+if {$violations + $blockage_only != $reported} {
+    fail "read $violations + $blockage_only violations with sources in $drc_report, which lists $reported"
+}
 puts "meco_route: $violations violations left, listed in $drc_report"
+puts "meco_route: $blockage_only more between held wires and the clock rule's blockages, which stay in the scratch layout"
 
 # Check that every listed net with two or more pins has wires
 set open_nets {}

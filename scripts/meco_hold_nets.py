@@ -25,6 +25,7 @@ class Technology:
         self.order = []
         self.kind = {}
         self.width = {}
+        self.spacing = {}
         self.via_layers = {}
         self.units = units
         self.read_lef(Path(lef_path))
@@ -63,6 +64,8 @@ class Technology:
                     self.kind[name] = words[1]
                 elif words[0] == "WIDTH" and len(words) == 3 and words[2] == ";" and name not in self.width:
                     self.width[name] = round(float(words[1]) * self.units)
+                elif words[0] == "SPACING" and len(words) == 3 and words[2] == ";" and name not in self.spacing:
+                    self.spacing[name] = round(float(words[1]) * self.units)
             elif block == "VIA" and words[0] == "LAYER":
                 self.via_layers[name].append(words[1])
 
@@ -107,7 +110,7 @@ class DefFile:
                 continue
             if words[0] == "UNITS" and len(words) >= 4:
                 self.units = int(words[3])
-            elif words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS") \
+            elif words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") \
                     and len(words) == 3 and words[2] == ";":
                 self.sections[words[0]] = [index, None]
             elif words[0] == "END" and len(words) == 2 and words[1] in self.sections:
@@ -154,6 +157,18 @@ class DefFile:
                 if token == "LAYER" and tokens[index + 2] == "WIDTH":
                     widths[tokens[index + 1]] = int(tokens[index + 3])
             rules[tokens[1]] = widths
+        return rules
+
+    def rule_spacings(self):
+        """Spacing of each non-default rule, by rule and layer."""
+        rules = {}
+        for _, _, tokens in self.statements("NONDEFAULTRULES"):
+            spacings = {}
+            for index, token in enumerate(tokens):
+                if token == "LAYER" and "SPACING" in tokens[index + 2:index + 6]:
+                    at = tokens.index("SPACING", index + 2)
+                    spacings[tokens[index + 1]] = int(tokens[at + 1])
+            rules[tokens[1]] = spacings
         return rules
 
 
@@ -410,12 +425,45 @@ def hold(arguments):
     held = len(nets) - len(names)
     note(f"holding {held} nets: " + ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts, key=technology.level)))
 
+    # The held nets lose their non-default rule as special wiring, so each
+    # of their wires on the layers that the reroute may use is carried into
+    # the scratch layout as a routing blockage that reaches as far beyond the
+    # wire as the rule's spacing exceeds the layer's: a rerouted wire that
+    # keeps the layer's spacing to the blockage keeps the rule's to the wire
+    blockages = []
+    spacings = design.rule_spacings()
+    low, high = technology.level(arguments.bottom_layer), technology.level(arguments.top_layer)
+    ruled = Counter()
+    for name, (_, _, net) in nets.items():
+        if name in listed or not net.rule:
+            continue
+        for _, family, layer, rect, _ in wiring_shapes(net, technology, rules):
+            if family != "wire" or not low <= technology.level(layer) <= high:
+                continue
+            if layer not in technology.spacing:
+                raise DefError(f"no spacing for layer {layer} in the technology LEF")
+            extra = spacings[net.rule].get(layer, technology.spacing[layer]) - technology.spacing[layer]
+            if extra <= 0:
+                continue
+            x0, y0, x1, y1 = rect
+            blockages.append(f"    - LAYER {layer} RECT ( {x0 - extra} {y0 - extra} ) ( {x1 + extra} {y1 + extra} ) ;\n")
+            ruled[layer] += 1
+    ruled_nets = sum(1 for name, (_, _, net) in nets.items() if name not in listed and net.rule)
+    note(f"{ruled_nets} held nets carry a rule; {len(blockages)} of their wires become blockages: "
+         + (", ".join(f"{layer} {ruled[layer]}" for layer in sorted(ruled, key=technology.level)) or "none"))
+    if "BLOCKAGES" in design.sections and blockages:
+        raise DefError(f"{design.path} has a BLOCKAGES section already; merging is not handled")
+
     # Write the scratch DEF
     special_start, special_end = design.sections.get("SPECIALNETS", (None, None))
     nets_start, nets_end = design.sections["NETS"]
     special_count = len(design.statements("SPECIALNETS"))
     out = []
     for index, line in enumerate(design.lines):
+        if blockages and index == (special_start if special_start is not None else nets_start):
+            out.append(f"BLOCKAGES {len(blockages)} ;\n")
+            out.extend(blockages)
+            out.append("END BLOCKAGES\n")
         if index == nets_start:
             if special_start is None:
                 out.append(f"SPECIALNETS {held} ;\n")
@@ -543,6 +591,8 @@ def main():
     command.add_argument("--def", dest="design", required=True, help="patched DEF")
     command.add_argument("--nets", required=True, help="file of net names to route, one a line")
     command.add_argument("--tech-lef", required=True)
+    command.add_argument("--bottom-layer", default="M2", help="lowest metal that the reroute may use")
+    command.add_argument("--top-layer", default="M5", help="highest metal that the reroute may use")
     command.add_argument("--out", required=True)
     command.set_defaults(run=hold)
 
