@@ -441,11 +441,25 @@ again describe a LEF macro, a Liberty cell and a netlist module named
 Two things change at the ports. Bits [41:32] of ``m_axis_tdata`` now pass an
 AND gate between their register and the port buffer, so their clock-to-output
 delay is longer than that of the other record bits; the models give it, and
-the port budgets still hold. The new register ``u_regs.status[4]`` is a
-sink of the ``clk`` tree on an existing leaf, which leaves the clock figures
+the port budgets still hold. The new register, ``u_regs.status[4]`` in the
+RTL, is the spare flop ``spare_c099_sdff`` under its own instance name: a
+metal-only fix changes no cell, so the netlist you receive keeps every cell
+name of the frozen netlist (its new nets are named ``meco_*``). Look for
+``spare_c099_sdff`` in the netlists (``build/meco/results/6_final.v``,
+``build/views/pdaf_meco/pdaf_meco.v`` and ``pdaf_meco_pg.v``), in the scan
+chain list and in the layout; the spare map (``build/meco/map/map.csv`` and
+``map.txt``) pairs it with the RTL register. The LEF and Liberty views model
+the block as one cell and name no internal register. The spare is a sink of
+the ``clk`` tree on an existing leaf, which leaves the clock figures
 (``make check-clocks``) equal to the frozen design's within 0.1 ps.
 
-The new register joins scan chain 14 in front of the register whose clock
-leaf it shares. That chain then has 856 flops and no longer inverts. The
-chain order of the build is in ``build/meco/results/scan_chains.txt``.
+The spare joins scan chain 14 in front of the register whose clock leaf it
+shares. That chain then has 856 flops and no longer inverts. The chain
+order of the build, with the spare under its own name, is in
+``build/meco/results/scan_chains.txt``.
+
+The fix rerouted 74 nets on M2 to M5. None of their wires runs beside a
+clock wire of the tree's non-default rule closer than that rule's spacing
+(``make check-clock-spacing``), and the changed clock leaf keeps the default
+rule that every leaf net has in ``pdaf``.
 

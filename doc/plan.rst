@@ -922,12 +922,22 @@ layout net that is wired above M5 is never read or changed, because its
 wires would have to move. The map then writes the connections as an
 OpenROAD script and the list of nets whose pins change.
 
-The new register takes the spare flop nearest its gates, under the name that
-synthesis gives it, and its clock from the leaf net of the nearest register
-of the core clock. It joins the chain of that register by one link: the
-flop ahead of it now feeds the spare's SI, and the spare's QN feeds the next
-flop. That chain gains a flop and an inversion, and the chain list is
-written again with it.
+The new register takes the spare flop nearest its gates, and its clock from
+the leaf net of the nearest register of the core clock. The spare keeps its
+own instance name (``spare_c099_sdff``): a metal-only change changes no
+cell, and the instance name belongs to the netlist that goes to the SoC
+team. The spare map gives the register that it implements, in
+``build/meco/map/map.csv`` (the row whose gate is
+``u_regs.status[4]$_SDFF_PP0_``, the name that synthesis gives the register)
+and ``build/meco/map/map.txt``, and the stage prints it. The spare joins the
+chain of that register by one link: the flop ahead of it now feeds the
+spare's SI, and the spare's QN feeds the next flop. That chain gains a flop
+and an inversion, and the map writes the chain list again with the spare
+under its own name. The own checks find the new register through the map:
+the scan flush walks the map's chain list, the map's simulation check reads
+the spare under the register's name, and the clock check and the views take
+every sink and cell of the netlist as it stands. Sign-off's equivalence and
+RTL checks handle a register under another name, as their documentation says.
 
 The connections change only nets: no cell is added, removed or moved, which
 the stage checks by master and place before it writes the database. The
@@ -935,10 +945,28 @@ changed nets are then routed alone on M2 to M5, with every other net held:
 in a scratch layout read from DEF every other net becomes special wiring,
 the router routes the changed nets, and their wiring alone goes back into
 the layout. The router would otherwise move neighbours and the clock
-wiring, which a held wire type does not stop. Note that a changed net next
-to a clock wire keeps only the default spacing, not the double spacing of
-the clock's non-default rule, because held nets lose their rules in the
-scratch layout.
+wiring, which a held wire type does not stop.
+
+Held nets lose their non-default rules as special wiring, so the stage
+carries the clock rule into the scratch layout. The 23 clock nets with the
+tree's rule (``CTS_NDR_0``, the layer's width at double spacing) are the
+upper levels of the tree; the leaf nets, the changed one among them, have
+the default rule in ``pdaf`` too. Each wire of a ruled net on M2 to M5
+becomes a routing blockage that reaches beyond the wire by the rule's
+spacing less the layer's (18 nm on M2 and M3, 24 nm on M4 and M5), so a
+changed wire that keeps the layer's spacing to the blockage keeps the rule's
+spacing to the clock wire. A changed net keeps its own rule in the scratch
+layout. The router reports the held wires inside those blockages, the clock
+wires' own among them; the stage counts those apart, since the blockages
+never reach the layout, and fails on any other violation.
+``make check-clock-spacing`` (``scripts/check_clock_spacing.py``) then reads
+the final DEF and lists every wire of a changed net that runs parallel to a
+ruled clock wire on the same layer closer than the rule's spacing, and every
+changed clock net whose rule differs from the start or whose wires lack the
+rule's width or spacing. ``make check-clock-spacing-fault`` shows it failing
+on a wire put one track beside a clock wire and on the changed clock net
+given the rule. Via pads are not in that check. The rule's widths equal the
+layers' minimum widths, so no wire can be narrower than the rule here.
 
 .. list-table::
    :header-rows: 1
@@ -960,6 +988,6 @@ scratch layout.
 The map creates 28 nets and changes the pins of 46 layout nets, the tie nets
 of the clusters used among them, so sign-off's frozen check allows 74
 rerouted nets. Its other targets are no cell added, removed or moved, and
-M6 to M9 and V5 to V9 unchanged. The spare flop's new name reads to
-sign-off's cell count as one cell removed and one added (signoff/pending).
+M6 to M9 and V5 to V9 unchanged. Sign-off's clock-tree comparison lists
+the spare flop as the one new sink.
 
