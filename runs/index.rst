@@ -143,3 +143,12 @@ One row per run that decided something. Figures at the slow corner in
      - not read
      - not run
      - not read
+   * - 015
+     - release 1.3.1: ``pdaf``, ``pdaf_eco`` and ``pdaf_meco`` pass with the release bars, ``signoff/pending`` empty; the spare flop under its own name, the reroute under the clock rule
+     - b317602
+     - +44.3, +44.1 (ECO), +44.4 (fix)
+     - 0
+     - +7.4, +8.2 (ECO), +7.4 (fix)
+     - 0
+     - 0
+     - 10,553, 10,553 (ECO), 10,553 (fix)

@@ -28,41 +28,41 @@ sticky bit STATUS[4] INVALID_BLOCK with spare cells and metal alone
 scripted stages on the routed database of `pdaf`, with their RTL, testbench
 and model changes as patches in `eco/` and `meco/`.
 
-**Release 1.3 is commit 67ec938** ([runs/013](runs/013-release.rst)): a
+**Release 1.3.1 is commit b317602** ([runs/015](runs/015-release.rst)): a
 clean checkout's `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` gave
-SIGNOFF PASS for `pdaf` and `pdaf_eco` with every own script passing, and
-for `pdaf_meco` every check and own script passed but two goals, which
-sign-off's release bars do not let stand open. Those two are the 'tool:'
-rows of `signoff/pending`: sign-off counts cells by instance name, so the
-spare flop that the fix renames as the RTL names its register reads as
-one cell added and one removed, while its base-layer check finds no cell
-changed; the metal-only stage's own check of masters and places stands in.
-Since release 1.2:
+SIGNOFF PASS for `pdaf`, `pdaf_eco` and `pdaf_meco`, with `signoff/pending`
+empty and every own script passing. Since release 1.3:
 
-- `pdaf` carries 131 spare clusters, 2,096 cells and 233.0 um2 (2.19% of the
-  routed standard-cell area), so that every cell has a spare of each kind
-  within 30 um (worst 24.0 um); the layout check holds that rule
-  ([the plan's Spares section](doc/plan.rst)).
-- The ECO was taken again on the new database (129 hold buffers removed on
-  the old staging paths, against 4).
-- `pdaf_meco` is made on the signed-off routed layout of `pdaf`: 27 spare
-  gates and a spare flop, 74 nets changed and routed on M2 to M5, masks M6
-  to M9 and V5 to V9 unchanged (`make check-masks`).
+- The metal-only fix keeps the spare flop that it takes under its own
+  instance name, `spare_c099_sdff`, since a metal-only change changes no
+  cell. The spare map (`build/meco/map/map.csv`) gives the register it
+  implements, `u_regs.status[4]`, and the own checks find it through the
+  map. Sign-off's cell counts are 0 added, 0 removed and 0 moved, and its
+  equivalence and RTL checks pass.
+- The metal-only reroute keeps the clock tree's non-default spacing: each
+  held wire of a ruled clock net becomes a routing blockage as wide as the
+  rule asks. `make check-clock-spacing` lists any rerouted wire beside a
+  ruled clock wire closer than the rule, and it found none on release 1.3's
+  fix or on this one (the wiring is the same). A probe on 39 nets that run
+  beside clock wires gave 19 findings without the blockages and none with
+  them (runs/015).
+- The layouts of `pdaf` and `pdaf_eco` are those of release 1.3.
 
-Earlier releases: **release 1.2 is commit d63749c**
+Earlier releases, each built by `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--release` from a checkout of its commit with `build/` empty:
+**release 1.3 is commit 67ec938** ([runs/013](runs/013-release.rst)), with
+SIGNOFF PASS for `pdaf` and `pdaf_eco` and `pdaf_meco` open on the two goals
+`cells_added` and `cells_removed` (1 each, for the spare flop renamed to the
+RTL's register name); **release 1.2 is commit d63749c**
 ([runs/011](runs/011-release.rst)), **release 1.1 is commit ce1dbbc**
 ([runs/009](runs/009-release.rst)) and **release 1.0 is commit 465bf73**
-([runs/007](runs/007-release.rst)). Each is built by
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` from a checkout of its
-commit (with `build/` empty), and gave SIGNOFF PASS for `pdaf` and
-`pdaf_eco` with every own script passing; they have no `pdaf_meco`.
+([runs/007](runs/007-release.rst)), each with SIGNOFF PASS for `pdaf` and
+`pdaf_eco` and no `pdaf_meco`.
 
-The figures below come from the sign-off runs of
-[runs/012](runs/012-spares-and-metal-fix.rst), on layouts built from the
-inputs of commit cb326f5, with the figures recorded in `runs/signoff.csv`
-by the commit that adds runs/012. The release run of 1.3 (runs/013) built
-the same layouts (equal final DEFs) and gave the same figures but the mutant
-score of `pdaf_eco` (96.7%, as its draw left out one mutant).
+The figures below come from the release run of 1.3.1 (runs/015) at commit
+b317602. They equal those of runs/012 and runs/013, which built the same
+layouts, but for the cell counts of `pdaf_meco` and the mutant scores
+(runs/015).
 
 | Target | Limit | `pdaf` | `pdaf_eco` | `pdaf_meco` |
 |---|---|---|---|---|
@@ -88,9 +88,10 @@ score of `pdaf_eco` (96.7%, as its draw left out one mutant).
 | Signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7; the fix on M1 to M5 |
 | Spares: each kind within 30 um, area 1% to 3% | all cells | 24.0 um, 2.19% | the same | the same |
 | Scan chains flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
-| Mutants caught, control mutants | 85% and 70% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
-| Cells added, removed, moved (sign-off) | ECO 68 to 150, at most 200, none; fix none |  | 119, 129, 0 | 1, 1, 0 (the renamed spare flop; signoff/pending) |
+| Mutants caught, control mutants | 85% and 70% | 96.7%, 100% | 93.3%, 100% | 93.3%, 100% |
+| Cells added, removed, moved (sign-off) | ECO 68 to 150, at most 200, none; fix none |  | 119, 129, 0 | 0, 0, 0 |
 | Nets rerouted, masks changed | fix: at most 74, M1 to M5 and V1 to V4 |  |  | 74, M1 to M5 and V1 to V4 |
+| Rerouted wires beside a ruled clock wire, closer than the rule (`make check-clock-spacing`) | none |  |  | none (closest 0.264 um on M4; rule 0.048 um) |
 
 Timing of the line SRAMs rests on their typical-only view with a 10% derate,
 so those paths are estimates. The hand-off views of the three designs are
@@ -98,11 +99,11 @@ built by `make views` and checked by `make check-views` (port slacks of
 each corner's timing model of each mode within 10 ps of the routed
 netlist); the chip team's guide is [doc/integration.rst](doc/integration.rst).
 
-What is open: the two goals of `pdaf_meco` in `signoff/pending`, so that
-`pdaf_meco` has no SIGNOFF PASS under the release bars (runs/013). Known
-weaknesses are listed in the run records: the metal-only reroute keeps
-only the default spacing, not the clock rule's double spacing, beside
-clock wires (runs/012); the spare layout took 2,005 hold buffers against
+What is open: no sign-off item (`signoff/pending` is empty). Known
+weaknesses are listed in the run records: the clock-rule check of the
+metal-only reroute reads wires and patches, not via pads, and the router's
+reports of held wires inside the rule's blockages are counted apart rather
+than judged (runs/015); the spare layout took 2,005 hold buffers against
 release 1.2's 1,534, nearly all on the line SRAMs' write paths, and its
 SRAM clock lead is 69.0 ps at SS against the 85 ps aimed at (runs/012).
 `make report-sram-hold` shows the cause (runs/013): six SRAMs whose clock
@@ -111,7 +112,8 @@ on SRAM inputs, because the tree stage feeds each SRAM's buffer from a
 nearby tree net, and near those six only leaf nets were in reach. A
 trial feed buffer for late SRAMs (runs/014, in no release, not signed off)
 cut the hold buffers to 1,479 but took 11.9 ps of the flow's setup
-slack. Further: the ECO's target for removed cells was raised to 200
+slack. Further: the spare map may take a spare up to 50 um from where
+a gate is wanted, beyond the spare grid's 30 um (runs/012); the ECO's target for removed cells was raised to 200
 because it follows the frozen layout's hold repair (runs/012); hold at FF
 has 7.4 ps in hand (runs/012); the repair takes one hold margin for every
 endpoint class (runs/010); no designed clock trunk was built and the LVT
@@ -122,7 +124,8 @@ ECO's and the fix's frozen tables name cells of this frozen layout; and
 the mutant score moves between 93.3% and 96.7% across runs of the same
 inputs, because the mutant `pdaf_solve.v:429 sol_by[8] stuck at 1` is in
 the draw or not by the sign-off tool's hash order (runs/012; the release
-run of runs/013 drew it for `pdaf` and `pdaf_meco` but not `pdaf_eco`). That mutant
+run of runs/013 drew it for `pdaf` and `pdaf_meco` but not `pdaf_eco`, and
+that of runs/015 for `pdaf_eco` and `pdaf_meco` but not `pdaf`). That mutant
 and the clock-gate test-enable mutant survive; the testbench README argues
 that no port shows either. The better test they call for checks the
 `sol_*` hold values and the gate's test enable inside the block (a formal
@@ -173,6 +176,8 @@ that results survive a fresh clone:
 | `make meco-sim SIM_TEST=invalid_sticky` | One run of the metal-only fix's testbench (`make meco-model` writes its cases) |
 | `make check-masks MASKS_FINAL=build/meco/results/6_final.def` | The masks that a layout changed against `pdaf`'s, failing on M6 to M9 or V5 to V9 |
 | `make check-masks-fault`, `make meco-edit-fault` | The mask comparison on a moved M6 wire, and the fix's edit step on a moved spare, which must both fail |
+| `make check-clock-spacing` | Wires of the nets that the metal-only fix rerouted against the clock tree's non-default rule: spacing beside ruled clock wires, and each rerouted clock net's rule |
+| `make check-clock-spacing-fault` | That check on a wire put one track beside a clock wire and on the clock leaf given the rule, which must both fail |
 | `make signoff` | The three designs to GDS and their views, then the whole sign-off and the own checks of each |
 | `make ci` | What CI runs: sign-off's RTL groups of the three designs, four-state simulation, placement, equivalence, the restitch check, layout check and its spare-rule failure, scan flush, early sign-off |
 
