@@ -190,7 +190,7 @@ to the placed database, proved equal to the RTL and flushed; the layout
 check and its failure on a layout without one spare cluster; and
 `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 5cbe4e7 passed in 17.3 minutes.
+A dry run of `bash .ci/run` on a clean clone of ae5552f passed in 13.6 minutes.
 
 ## Repository
 
