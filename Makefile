@@ -60,9 +60,11 @@ CLOCKS_ORFS_VARIABLES := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS TEC
 CLOCKS_WORK = $(CLOCKS_OUT)/$(CLOCKS_NAME)
 
 # A bad input for check-clocks to fail on: spef cuts the SPEF before the
-# first net past its middle line, so that it still parses, and missing
-# names a SPEF that does not exist
+# first net past its middle line, so that it still parses, missing names a
+# SPEF that does not exist, and stop adds a cut Liberty file, on which each
+# session stops with a syntax error before its verdict
 CLOCKS_FAULT ?=
+CLOCKS_PENDING ?= signoff/pending
 
 .PHONY: check-clocks
 check-clocks:
@@ -70,18 +72,22 @@ check-clocks:
 	@rm -f $(CLOCKS_WORK)/*.log $(CLOCKS_WORK)/*.spef $(CLOCKS_OUT)/$(CLOCKS_NAME).csv
 	@$(FLOW_ORFS) $(addprefix print-,$(CLOCKS_ORFS_VARIABLES)) 2>&1 \
 		| sed -n 's/^\([A-Z0-9_]*\): \(.*\)$$/\1="\2"/p' > $(CLOCKS_WORK)/orfs.sh
-	@spef=$(CLOCKS_SPEF); \
+	@spef=$(CLOCKS_SPEF); cut_library=; \
 	case "$(CLOCKS_FAULT)" in \
 		spef) spef=$(CLOCKS_WORK)/truncated.spef; \
 			awk -v half=$$(( $$(wc -l < $(CLOCKS_SPEF)) / 2 )) 'NR > half && /^\*D_NET/ { exit } { print }' \
 				$(CLOCKS_SPEF) > $$spef;; \
 		missing) spef=$(CLOCKS_WORK)/missing.spef;; \
+		stop) cut_library=$(CLOCKS_WORK)/cut.lib;; \
 	esac; \
 	. $(CLOCKS_WORK)/orfs.sh; \
 	status=0; \
 	for session in $(CLOCKS_SESSIONS); do \
 		corner=$${session%:*}; mode=$${session#*:}; \
 		case $$corner in ss) libraries="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; ff) libraries="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; esac; \
+		if [ -n "$$cut_library" ]; then \
+			set -- $$libraries; head -c 3000 $$1 > $$cut_library; libraries="$$libraries $$cut_library"; \
+		fi; \
 		log=$(CLOCKS_WORK)/$${corner}_$$mode.log; \
 		CLOCKS_NAME=$(CLOCKS_NAME) CLOCKS_CORNER=$$corner CLOCKS_MODE=$$mode SIGNOFF_MODE=$$mode \
 			CLOCKS_LAYOUT=$(CLOCKS_LAYOUT) CLOCKS_SPEF=$$spef CLOCKS_SDC=$(CURDIR)/flow/pdaf_$$mode.sdc \
@@ -99,12 +105,34 @@ check-clocks:
 			status=1; \
 		fi; \
 	done; \
-	rm -f $(CLOCKS_WORK)/truncated.spef; \
-	if [ $$status -ne 0 ] && [ -z "$(CLOCKS_FAULT)" ]; then \
-		$(PYTHON) scripts/pending_misses.py --check check_clocks --design $(CLOCKS_NAME) --pending signoff/pending \
-			--log $(CLOCKS_WORK)/*.log && status=0; \
-	fi; \
+	rm -f $(CLOCKS_WORK)/truncated.spef $(CLOCKS_WORK)/cut.lib; \
+	case "$(CLOCKS_FAULT)" in spef|missing) ;; *) \
+		if [ $$status -ne 0 ]; then \
+			$(PYTHON) scripts/pending_misses.py --check check_clocks --design $(CLOCKS_NAME) --pending $(CLOCKS_PENDING) \
+				--log $(CLOCKS_WORK)/*.log && status=0; \
+		fi;; \
+	esac; \
 	exit $$status
+
+# check-clocks on a run that stops before its verdict, with every bound on
+# a pending list of its own: it must fail
+CLOCKS_STOP_OUT = $(BUILD)/clocks-stop-fault
+
+.PHONY: check-clocks-stop-fault
+check-clocks-stop-fault:
+	@mkdir -p $(CLOCKS_STOP_OUT)
+	@printf '%s every design, for this fault case\n' '*/check-clocks/insertion_delay' '*/check-clocks/skew' \
+		'*/check-clocks/sram_lead' '*/check-clocks/gate_enable' > $(CLOCKS_STOP_OUT)/pending
+	@$(MAKE) --no-print-directory check-clocks CLOCKS_FAULT=stop CLOCKS_OUT=$(CLOCKS_STOP_OUT) \
+		CLOCKS_PENDING=$(CLOCKS_STOP_OUT)/pending > $(CLOCKS_STOP_OUT)/make.log 2>&1; \
+	code=$$?; \
+	grep '^pending_misses:' $(CLOCKS_STOP_OUT)/make.log; \
+	if [ $$code -ne 0 ] && grep -q '^pending_misses: FAIL .*stopped without a verdict' $(CLOCKS_STOP_OUT)/make.log; then \
+		echo "check-clocks-stop-fault: PASS check-clocks failed on the stopped sessions"; \
+	else \
+		tail -n 20 $(CLOCKS_STOP_OUT)/make.log; \
+		echo "check-clocks-stop-fault: FAIL check-clocks exited $$code without failing on the stopped sessions"; exit 1; \
+	fi
 
 # Hold buffers of a final netlist by the class of the endpoint that they
 # pad: at most 1,200 in all and 400 on line SRAM pins, where release 1.3.1
@@ -114,6 +142,11 @@ HOLD_BUFFERS_NETLIST ?= $(RESULTS_DIR)/6_final.v
 HOLD_BUFFERS_LIMIT ?= 1200
 HOLD_BUFFERS_SRAM_LIMIT ?= 400
 HOLD_BUFFERS_OUT ?= $(BUILD)/hold-buffers
+HOLD_BUFFERS_PENDING ?= signoff/pending
+
+# A bad input for check-hold-buffers to fail on: stop adds a cut LEF file,
+# on which the run stops with a syntax error before its verdict
+HOLD_BUFFERS_FAULT ?=
 HOLD_BUFFERS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeram_256x128.lef)
@@ -121,7 +154,11 @@ HOLD_BUFFERS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_
 .PHONY: check-hold-buffers
 check-hold-buffers:
 	@mkdir -p $(HOLD_BUFFERS_OUT)
-	@NETLIST=$(HOLD_BUFFERS_NETLIST) LEF_FILES="$(HOLD_BUFFERS_LEFS)" HOLD_BUFFERS_NAME=$(HOLD_BUFFERS_NAME) \
+	@lef_files="$(HOLD_BUFFERS_LEFS)"; \
+	if [ "$(HOLD_BUFFERS_FAULT)" = stop ]; then \
+		head -c 3000 $(word 2,$(HOLD_BUFFERS_LEFS)) > $(HOLD_BUFFERS_OUT)/cut.lef; lef_files="$$lef_files $(HOLD_BUFFERS_OUT)/cut.lef"; \
+	fi; \
+	NETLIST=$(HOLD_BUFFERS_NETLIST) LEF_FILES="$$lef_files" HOLD_BUFFERS_NAME=$(HOLD_BUFFERS_NAME) \
 		HOLD_BUFFERS_LIMIT="$(HOLD_BUFFERS_LIMIT)" HOLD_BUFFERS_SRAM_LIMIT="$(HOLD_BUFFERS_SRAM_LIMIT)" \
 		HOLD_BUFFERS_CSV=$(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).csv \
 		openroad -no_splash -exit scripts/count_hold_buffers.tcl > $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log 2>&1; \
@@ -131,7 +168,27 @@ check-hold-buffers:
 		grep -q '^count_hold_buffers: FAIL' $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log || { tail -n 20 $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log; \
 			echo "count_hold_buffers: FAIL $(HOLD_BUFFERS_NAME): session stopped"; }; \
 		$(PYTHON) scripts/pending_misses.py --check count_hold_buffers --design $(HOLD_BUFFERS_NAME) \
-			--pending signoff/pending --log $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log || exit 1; \
+			--pending $(HOLD_BUFFERS_PENDING) --log $(HOLD_BUFFERS_OUT)/$(HOLD_BUFFERS_NAME).log || exit 1; \
+	fi
+
+# check-hold-buffers on a run that stops before its verdict, with both
+# limits on a pending list of its own: it must fail
+HOLD_BUFFERS_STOP_OUT = $(BUILD)/hold-buffers-stop-fault
+
+.PHONY: check-hold-buffers-stop-fault
+check-hold-buffers-stop-fault:
+	@mkdir -p $(HOLD_BUFFERS_STOP_OUT)
+	@printf '%s every design, for this fault case\n' '*/check-hold-buffers/total' '*/check-hold-buffers/sram' \
+		> $(HOLD_BUFFERS_STOP_OUT)/pending
+	@$(MAKE) --no-print-directory check-hold-buffers HOLD_BUFFERS_FAULT=stop HOLD_BUFFERS_OUT=$(HOLD_BUFFERS_STOP_OUT) \
+		HOLD_BUFFERS_PENDING=$(HOLD_BUFFERS_STOP_OUT)/pending > $(HOLD_BUFFERS_STOP_OUT)/make.log 2>&1; \
+	code=$$?; \
+	grep '^pending_misses:' $(HOLD_BUFFERS_STOP_OUT)/make.log; \
+	if [ $$code -ne 0 ] && grep -q '^pending_misses: FAIL .*stopped without a verdict' $(HOLD_BUFFERS_STOP_OUT)/make.log; then \
+		echo "check-hold-buffers-stop-fault: PASS check-hold-buffers failed on the stopped run"; \
+	else \
+		tail -n 20 $(HOLD_BUFFERS_STOP_OUT)/make.log; \
+		echo "check-hold-buffers-stop-fault: FAIL check-hold-buffers exited $$code without failing on the stopped run"; exit 1; \
 	fi
 
 # Hold slack of the endpoints near a miss, by class, at one corner in the
@@ -225,6 +282,8 @@ signoff: gds
 	$(MAKE) --no-print-directory check-frozen-lists-fault
 	$(MAKE) --no-print-directory check-clock-spacing
 	$(MAKE) --no-print-directory check-clock-spacing-fault
+	$(MAKE) --no-print-directory check-clocks-stop-fault
+	$(MAKE) --no-print-directory check-hold-buffers-stop-fault
 	$(MAKE) --no-print-directory meco-edit-fault
 	signoff run signoff/pdaf_meco.toml --out $(BUILD)/signoff/meco -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
