@@ -457,6 +457,12 @@ the beat that is in flight when ``s_axis_tready`` falls. The rest of the
 input (packer, slot claims) runs one stage behind and can stall the skid
 buffer.
 
+Each beat carries a copy of the committed settings from the port flops
+through the skid buffer, taken in the cycle in which the beat is accepted.
+A frame start uses its beat's copy, so a commit while the first beat waits
+for a cut, a full descriptor queue or a full ring does not reach that
+frame.
+
 Registers and crossing
 ----------------------
 
@@ -464,10 +470,12 @@ Registers and crossing
 ``reg_wdata`` on ``ctl_clk`` and drives ``xreq`` to the core. ``pdaf_regs``
 synchronizes ``xreq`` with two flops, performs the access once per request,
 puts read data into ``xrdata`` and raises ``xack``. ``pdaf_reg_port``
-synchronizes ``xack`` with two flops, captures ``xrdata`` into ``reg_rdata``
-and raises ``reg_ack``. ``xaddr``, ``xwrite``, ``xwdata`` and ``xrdata`` are
-held stable by the protocol while they are sampled, so they cross as
-qualified data under a maximum delay of one core period. The ``ctl_clk``
+synchronizes ``xack`` with two flops, captures ``xrdata`` into ``reg_rdata``,
+raises ``reg_ack`` and lowers ``xreq`` in the same cycle, so the handshake
+with the core does not wait for ``reg_req`` to fall. ``xaddr``, ``xwrite``,
+``xwdata`` and ``xrdata`` are held stable by the protocol while they are
+sampled, so they cross as qualified data under a maximum delay of one core
+period. The ``ctl_clk``
 side takes a new request only when the synchronized ``xack`` is low.
 
 Resets
@@ -485,10 +493,11 @@ The longest chain that it must clear is the reset distribution stage, the
 clock gates (one cycle) and the pipelines, which all clear in one cycle under
 reset, so 4 cycles would do. The specified minimum of 16 ``clk`` cycles
 (15 ns) leaves margin for the distribution tree that the layout builds. The
-control reset clears the port flops and the ``xack`` synchronizer in the
-same way. Its handshake partner needs nothing from it: after the reset the
-port waits for the synchronized ``xack`` to fall before it takes a request.
-Its minimum is 4 ``ctl_clk`` cycles (20 ns).
+control reset clears ``xreq`` and ``reg_ack`` in the same way. The port's
+input flops and the ``xack`` synchronizer have no reset. The core side needs
+nothing from the control reset: after it the port waits for the
+synchronized ``xack`` to fall before it takes a request. Its minimum is 4
+``ctl_clk`` cycles (20 ns).
 
 What a reset of one domain alone does is given in the interface specification's Resets section.
 

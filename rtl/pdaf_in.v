@@ -61,12 +61,30 @@ module pdaf_in (
         port_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
     end
 
+    // Copy the committed settings beside the beat
+    // The copy loads every cycle, as the beat does, so a frame start keeps
+    // the settings of the cycle in which it was accepted. The settings change
+    // only at a commit, and a load enable from s_axis_tuser would put 78
+    // loads on an input path that has 330 ps. The Y0 tests are made here to
+    // keep them off the stall path.
+    wire [77:0] cfg_now;
+    reg  [77:0] port_cfg;
+
+    assign cfg_now = {(cfg_y0 == 12'd4), (cfg_y0 == 12'd5), cfg_w, cfg_x0, cfg_y0,
+                      cfg_bx, cfg_by, cfg_k, cfg_p, cfg_mu};
+
+    always @(posedge clk) begin
+        port_cfg <= cfg_now;
+    end
+
     // Hold beats while the processor stalls
     // Beats pass straight from the port flops to the beat processor while
     // the skid buffer is empty. It fills only when the processor stalls.
     reg  [1:0]  skid_count;
     reg  [33:0] skid_first;
     reg  [33:0] skid_second;
+    reg  [77:0] skid_first_cfg;
+    reg  [77:0] skid_second_cfg;
     wire        pop;
     wire        skid_empty;
     wire        skid_take;
@@ -88,15 +106,20 @@ module pdaf_in (
     end
 
     always @(posedge clk) begin
-        if (port_keep & (skid_left == 2'd0))
+        if (port_keep & (skid_left == 2'd0)) begin
             skid_first <= port_beat;
-        else if (skid_take & (skid_count == 2'd2))
+            skid_first_cfg <= port_cfg;
+        end else if (skid_take & (skid_count == 2'd2)) begin
             skid_first <= skid_second;
+            skid_first_cfg <= skid_second_cfg;
+        end
     end
 
     always @(posedge clk) begin
-        if (port_keep & (skid_left == 2'd1))
+        if (port_keep & (skid_left == 2'd1)) begin
             skid_second <= port_beat;
+            skid_second_cfg <= port_cfg;
+        end
     end
 
     // Keep ready only while the buffer will be empty
@@ -117,6 +140,23 @@ module pdaf_in (
 
     assign head_valid = port_valid | ~skid_empty;
     assign {head_user, head_last, head_data} = skid_empty ? port_beat : skid_first;
+
+    // Select the head beat's settings
+    wire [77:0] head_cfg;
+    wire        head_y0_is_4;
+    wire        head_y0_is_5;
+    wire [10:0] head_w;
+    wire [9:0]  head_x0;
+    wire [11:0] head_y0;
+    wire [5:0]  head_bx;
+    wire [8:0]  head_by;
+    wire [7:0]  head_k;
+    wire [3:0]  head_p;
+    wire [15:0] head_mu;
+
+    assign head_cfg = skid_empty ? port_cfg : skid_first_cfg;
+    assign {head_y0_is_4, head_y0_is_5, head_w, head_x0, head_y0,
+            head_bx, head_by, head_k, head_p, head_mu} = head_cfg;
 
     // Frame state
     reg        frame_open;
@@ -162,7 +202,7 @@ module pdaf_in (
     assign cut = tuser_cut | disable_cut;
     assign start_try = enabled_beat & head_user & ~frame_open;
     assign line_beat_try = enabled_beat & ~head_user & tracking;
-    assign first_line_stored = (cfg_y0 == 12'd4);
+    assign first_line_stored = head_y0_is_4;
 
     assign claim_try = (start_try & first_line_stored) |
                        (line_beat_try & frame_open & line_stored & (lens_count == 11'd0));
@@ -231,10 +271,10 @@ module pdaf_in (
     always @(posedge clk) begin
         if (start) begin
             line_count <= head_last ? 12'd1 : 12'd0;
-            line_stored <= first_line_stored | (head_last & (cfg_y0 == 12'd5));
-            frame_w <= cfg_w;
-            frame_first <= cfg_y0 - 12'd4;
-            frame_last <= cfg_y0 + {cfg_by, 3'b011};
+            line_stored <= first_line_stored | (head_last & head_y0_is_5);
+            frame_w <= head_w;
+            frame_first <= head_y0 - 12'd4;
+            frame_last <= head_y0 + {head_by, 3'b011};
         end else if (line_end & frame_open) begin
             line_count <= line_next;
             line_stored <= line_stored | (line_next == frame_first);
@@ -416,16 +456,16 @@ module pdaf_in (
             assign claim_here = claim & ~start & (frame_entry == entry_index);
             assign done_here = done_entry == entry_index;
 
-            // Copy the committed settings at the frame start
+            // Keep the frame start's copy of the settings
             always @(posedge clk) begin
                 if (push_here) begin
                     base <= wp_slot;
-                    x0 <= cfg_x0;
-                    bx <= cfg_bx;
-                    by <= cfg_by;
-                    k <= cfg_k;
-                    p <= cfg_p;
-                    mu <= cfg_mu;
+                    x0 <= head_x0;
+                    bx <= head_bx;
+                    by <= head_by;
+                    k <= head_k;
+                    p <= head_p;
+                    mu <= head_mu;
                 end
             end
 

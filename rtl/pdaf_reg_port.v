@@ -40,11 +40,16 @@ module pdaf_reg_port (
     );
 
     // Run the four-phase handshake
+    // xreq falls as reg_ack rises, not when reg_req falls. A core reset
+    // clears xack, and a request still held after the acknowledge would then
+    // be performed again.
     wire idle;
     wire start;
+    wire done;
 
     assign idle = ~xreq & ~reg_ack;
     assign start = idle & req_in & ~xack_sync;
+    assign done = xreq & xack_sync;
 
     always @(posedge ctl_clk) begin
         if (ctl_rst) begin
@@ -52,10 +57,10 @@ module pdaf_reg_port (
             reg_ack <= 1'b0;
         end else if (start) begin
             xreq <= 1'b1;
-        end else if (xreq & ~reg_ack & xack_sync) begin
+        end else if (done) begin
+            xreq <= 1'b0;
             reg_ack <= 1'b1;
         end else if (reg_ack & ~req_in) begin
-            xreq <= 1'b0;
             reg_ack <= 1'b0;
         end
     end
@@ -71,7 +76,7 @@ module pdaf_reg_port (
 
     // Capture read data with the acknowledge
     always @(posedge ctl_clk) begin
-        if (xreq & ~reg_ack & xack_sync & ~xwrite)
+        if (done & ~xwrite)
             reg_rdata <= xrdata;
     end
 
