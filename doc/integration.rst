@@ -309,35 +309,14 @@ Resets and the register port
 
 Each reset pin is asynchronous at the pin and feeds its own synchronizer, so
 you can drive it from any domain. Both clocks must run while a reset is
-asserted, because all flops take their reset synchronously.
+asserted, because all flops take their reset synchronously. Each domain may
+be reset alone, and the two resets may start and end in any order. The
+interface specification's Resets section gives the minimum lengths and what
+each reset does to the ports and to traffic in flight.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Reset
-     - Minimum length
-     - Notes
-   * - ``rst_n``
-     - 16 ``clk`` cycles (15 ns)
-     - ``s_axis_tready`` is 0 from the fourth ``clk`` edge of the reset to
-       the fourth edge after it ends. No register request is acknowledged
-       while the core is in reset.
-   * - ``ctl_rst_n``
-     - 4 ``ctl_clk`` cycles (20 ns)
-     - ``reg_ack`` is 0 during the reset. Repeat a transfer that it
-       interrupted.
-
-Each domain may be reset alone, and the two resets may start and end in any
-order. The interface specification's Resets section gives what each reset
-does to traffic in flight.
-
-The register port uses a four-phase handshake on ``ctl_clk``. You raise
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold them
-until ``reg_ack`` rises, then lower ``reg_req`` and wait for ``reg_ack`` to
-fall before the next request. A transfer takes about 12 ``ctl_clk`` cycles.
-The exact rules, the registers and the outcome of requests that meet are in
-the interface specification's Register port and Registers sections.
+The register port's four-phase handshake on ``ctl_clk``, the registers and
+the outcome of requests that meet are in the interface specification's
+Register port and Registers sections.
 
 Three instances
 ---------------

@@ -21,7 +21,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 943 ps.
+     - Core clock, 943 ps or slower.
    * - ``rst_n``
      - in
      - 1
@@ -29,7 +29,7 @@ Ports
    * - ``ctl_clk``
      - in
      - 1
-     - Control clock, 5 ns, asynchronous to ``clk``.
+     - Control clock, 5 ns or slower, asynchronous to ``clk``.
    * - ``ctl_rst_n``
      - in
      - 1
@@ -187,6 +187,11 @@ block row, from the west column to the east. The last record of a frame has
 while ``m_axis_tready`` is 0. After that the engine stops taking new blocks,
 and the line buffer then stops the input. No record is dropped.
 
+With ``m_axis_tready`` at 1 and no earlier block row in the engine, the first
+record of a block row is transferred 112 ``clk`` cycles after the beat that
+ends the block row's last line (H_RANGE = 6), and each further record of the
+row 64 cycles after the one before.
+
 Records
 -------
 
@@ -322,13 +327,16 @@ and only take effect through a commit.
      - [1] SHORT_LINE
      - W1C
      - 0
-     - A line in a frame ended before W lenses.
+     - A line in a frame ended before W lenses. Every line from a frame
+       start to the next frame start or to the clearing of ENABLE counts,
+       stored or not.
    * -
      -
      - [2] LONG_LINE
      - W1C
      - 0
-     - A line in a frame ran past W lenses.
+     - A line in a frame ran past W lenses. Set when lens W of the line
+       arrives, counting from 0. Lines count as for SHORT_LINE.
    * -
      -
      - [3] EARLY_FRAME
@@ -340,13 +348,18 @@ and only take effect through a commit.
      - [8] RUNNING
      - R
      - 0
-     - ENABLE is 1 and the engine has seen a frame start.
+     - ENABLE is 1 and the engine has taken a frame start since ENABLE
+       was last 0. A frame start that waits for the line buffer is taken
+       when an older frame leaves.
    * -
      -
      - [9] BUSY
      - R
      - 0
-     - A frame is still in the engine or a record is still queued.
+     - A frame is in the engine, or a record is still queued. A frame is
+       in the engine from its first beat until its last record or void
+       record has left, or until its cut if it sent none. Lines after its
+       last stored line do not count.
    * - 0x02
      - FRAME
      - [10:0] W
@@ -436,12 +449,17 @@ settings are therefore always legal, and the reset values are a legal set.
 
 At the first beat of every frame the input takes a copy of all committed
 settings, and that frame is processed with its copy to the end. A commit
-therefore changes nothing in a frame that has started.
+therefore changes nothing in a frame that has started. A frame starts when
+its first beat is accepted at the port. A start that then waits for the
+line buffer has already ended the previous frame, status bits included.
 
 Clearing ENABLE cuts the frame that the input is receiving, exactly as an
-early frame start does, and from then on every beat is dropped. Frames
-already complete in the engine are processed in full. When ENABLE is set
-again the input waits for a frame start. Because the write crosses from the
+early frame start does, but EARLY_FRAME is not set. A line that the clear
+cuts sets SHORT_LINE if it had fewer than W lenses. From then on every beat
+is dropped. This includes a beat that was accepted earlier and still waits
+for the line buffer. Frames already complete in the engine are processed in
+full. When ENABLE is set again the input waits for a frame start. Writing
+ENABLE = 1 while it is 1 changes nothing. Because the write crosses from the
 control clock, the beat at which it takes effect is known only to within a
 few cycles, so stop the input stream before you clear ENABLE if you need an
 exact cut.
@@ -499,10 +517,11 @@ release either one at any time while both clocks run.
    * - ``ctl_rst_n``
      - 4 cycles of ``ctl_clk``
      - Clears the control-clock side of the register port. ``reg_ack``
-       is 0 during the reset. A transfer that the reset interrupts may land
-       not at all, once, or twice if ``reg_req`` is still held after the
-       release, so repeat the transfer after a reset. After the release a
-       new request is taken once the core side has finished the old one.
+       is 0 from the fourth ``ctl_clk`` edge of the reset. A transfer that
+       the reset interrupts may land not at all, once, or twice if
+       ``reg_req`` is still held after the release, so repeat the transfer
+       after a reset. After the release a new request is taken once the
+       core side has finished the old one.
    * - both
      - both lengths
      - All of the above. The two may start and end in any order.
