@@ -5,6 +5,21 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Pin of a net nearest to a point, in microns
+proc nearest_net_pin {net x y dbu} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pin_x [expr {double($pin_x) / $dbu}]
+        set pin_y [expr {double($pin_y) / $dbu}]
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $pin_x $pin_y]
+        }
+    }
+    return $best
+}
+
 # Line SRAM clock pins: on the designed tree, balance its groups and feed
 # the SRAM branch; otherwise hang each SRAM on the tree net nearest in time
 # and place
@@ -38,9 +53,11 @@ if {$::env(CLOCK_TRUNK)} {
 
     # Give each line SRAM a buffer of its own beside its clock pin, fed from the
     # nearest tree net that arrives 15 to 150 ps before the aim, which leaves
-    # room for the buffer and its wire. This first choice only measures what the
-    # buffer and its wire take; the tree's levels leave gaps of tens of ps, so
-    # the window is wide.
+    # room for the buffers and their wire. This first choice only measures what
+    # they take; the tree's levels leave gaps of tens of ps, so the window is
+    # wide. A tap buffer at the tree net's nearest pin drives the feed wire,
+    # because that wire, up to 130 um, on the tree net itself delayed the
+    # registers below the net by up to 60 ps.
     set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
     set index 0
     set sram_buffers {}
@@ -78,21 +95,30 @@ if {$::env(CLOCK_TRUNK)} {
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block sram_clock_$index]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
         $pin connect $net
-        lappend sram_buffers [list $pin $buffer $arrival]
+
+        # Tap the tree net at its pin nearest to the buffer
+        lassign [nearest_net_pin $source $buffer_x $y $dbu] tap_distance tap_x tap_y
+        set tap [odb::dbInst_create $block $buffer_master sram_clock_tap_$index]
+        $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+        $tap setPlacementStatus PLACED
+        set feed [odb::dbNet_create $block sram_clock_feed_$index]
+        $feed setSigType CLOCK
+        [$tap findITerm A] connect $source
+        [$tap findITerm Y] connect $feed
+        [$buffer findITerm A] connect $feed
+        lappend sram_buffers [list $pin $buffer $arrival $tap]
         incr index
     }
     detailed_placement
     estimate_parasitics -placement
 
-    # Move each buffer input to a net that is earlier by what the buffer and the
-    # wire to the macro took, as measured after legalizing. Distance is weighed at
-    # 0.5 ps a micron, so that a near net wins over a far one slightly closer in
-    # time.
+    # Move each tap to a net that is earlier by what the buffers and the wire to
+    # the macro took, as measured after legalizing. Distance is weighed at 0.5 ps
+    # a micron, so that a near net wins over a far one slightly closer in time.
     foreach entry $sram_buffers {
-        lassign $entry pin buffer source_arrival
+        lassign $entry pin buffer source_arrival tap
         set inst [$pin getInst]
         set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
         set aim [expr {$target - ($pin_arrival - $source_arrival)}]
@@ -102,19 +128,21 @@ if {$::env(CLOCK_TRUNK)} {
         set best {}
         foreach candidate $candidates {
             lassign $candidate net net_x net_y arrival
-            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+            lassign [nearest_net_pin $net $x $y $dbu] distance tap_x tap_y
             set cost [expr {abs($arrival - $aim) + 0.5 * $distance}]
             if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net $arrival $distance]
+                set best [list $cost $net $arrival $distance $tap_x $tap_y]
             }
         }
-        lassign $best cost source arrival distance
-        set input [$buffer findITerm A]
+        lassign $best cost source arrival distance tap_x tap_y
+        set input [$tap findITerm A]
         $input disconnect
         $input connect $source
+        $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
         puts [format "cts: %s at %.1f ps through its buffer, now fed from %s at %.1f ps, %.0f um away" \
             [$inst getName] $pin_arrival [$source getName] $arrival $distance]
     }
+    detailed_placement
     estimate_parasitics -placement
     foreach entry $sram_buffers {
         set inst [[lindex $entry 0] getInst]
