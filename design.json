@@ -45,11 +45,11 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=registers",
-      "+test=reset_core +seed=2",
+      "+test=reset_core,reset_ack +seed=2",
       "+test=reset_ctl +seed=3",
       "+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=malformed",
-      "+test=settings",
+      "+test=settings,commit_wait",
       "+test=narrow",
       "+test=cut",
       "+test=short",

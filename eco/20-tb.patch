@@ -68,11 +68,8 @@
  endpackage
 --- a/tb/pdaf_tb.sv
 +++ b/tb/pdaf_tb.sv
-@@ -103,8 +103,14 @@
- 
-     // Run options
-     string test_name;
-+    string test_list [$];
+@@ -123,6 +123,11 @@
+     string test_list [$];
      string case_name;
      string case_dir;
 +    string eco_dir;
@@ -83,7 +80,7 @@
      int    seed;
      real   period_ns;
      int    expected_h_range;
-@@ -121,6 +127,7 @@
+@@ -139,6 +144,7 @@
      // Case contents
      logic [95:0] stim_mem [STIM_DEPTH];
      logic [79:0] exp_mem  [EXP_DEPTH];
@@ -91,7 +88,7 @@
      int stim_count;
      int exp_count;
      int segment_count;
-@@ -180,6 +187,8 @@
+@@ -198,6 +204,8 @@
      bit     port_busy;
      bit     side_busy;
      int     burst_faults_seen;
@@ -100,7 +97,7 @@
      int     transfer_cycles;
      int     transfer_length;
  
-@@ -321,8 +330,18 @@
+@@ -350,8 +358,18 @@
          end
      endtask
  
@@ -120,7 +117,7 @@
  
      // AXI4-Stream rules
      m_axis_hold: assert property (@(negedge clk) disable iff (!core_settled)
-@@ -838,16 +857,12 @@
+@@ -875,16 +893,12 @@
  
      // Load a case and index its segments
      task automatic load_case(input string name);
@@ -138,7 +135,7 @@
          // Take H_RANGE from the first two header lines, else 8
          file = $fopen(stim_path, "r");
          if (file == 0) begin
-@@ -878,6 +893,41 @@
+@@ -915,6 +929,41 @@
          $readmemh(stim_path, stim_mem);
          $readmemh(exp_path, exp_mem);
  
@@ -180,7 +177,7 @@
          // Index the command stream
          segment_count = 1;
          seg_stim_start[0] = 0;
-@@ -980,7 +1030,7 @@
+@@ -1017,7 +1066,7 @@
              case (command[95:92])
                  OP_BEAT: begin
                      if (!event_done && beat_index >= event_beat &&
@@ -189,7 +186,7 @@
                          event_done = 1'b1;
                          if (event_kind == EVENT_CORE) begin
                              core_reset_in_segment(segment);
-@@ -1096,6 +1146,8 @@
+@@ -1161,6 +1210,8 @@
              period_ns = 0.943;
          if (!$value$plusargs("case_dir=%s", case_dir))
              case_dir = "tests/cases";
@@ -198,78 +195,32 @@
  
          // Bench state
          rng_state[RNG_INPUT] = 32'h2545f491 ^ (seed * 32'h9e3779b9);
-@@ -1146,6 +1198,8 @@
-         port_busy = 1'b0;
-         side_busy = 1'b0;
-         burst_faults_seen = 0;
+@@ -1216,6 +1267,8 @@
+         timed_offset = -1;
+         timed_done = 1'b0;
+         timed_origin_ps = -1;
 +        write_faults_seen = 0;
 +        event_at_beat = 1'b0;
  
          // Inputs at time 0
          rst_n = 1'b0;
-@@ -1175,32 +1229,146 @@
-         $display("test %s, seed %0d, clk %0d ps, ctl_clk 5000 ps", test_name, seed,
-                  clk_low_ps + clk_high_ps);
+@@ -1289,19 +1342,41 @@
+             end
+     endfunction
  
--        // Case
--        case (test_name)
-+        // Tests in turn, each on its own case and from both resets
-+        split_tests(test_name);
-+        foreach (test_list[index]) begin
-+            select_case(test_list[index]);
-+            load_case(case_name);
-+            expect_burst_reads(expected_h_range);
-+            if (index == 0) begin
-+                fork
-+                    record_monitor();
-+                    watchdog();
-+                join_none
-+                initial_reset(test_list[index] == "reset_both");
-+            end else begin
-+                restart(test_list[index] == "reset_both");
-+            end
-+            start_test();
-+            $display("%t test %s on case %s", $realtime, test_list[index], case_name);
-+
-+            check_id();
-+            transfer_length = transfer_cycles;
-+            $display("%t a register transfer takes %0d control cycles", $realtime, transfer_length);
-+            run_test(test_list[index]);
-+        end
-+
-+        if (errors > 0) begin
-+            $display("BENCH FAIL %0d errors", errors);
-+            $fatal(1, "bench failed");
-+        end
-+        $display("BENCH PASS");
-+        $finish(0);
-+    end
-+
-+    // Split a comma-separated list of tests
-+    function automatic void split_tests(input string list);
-+        int start;
-+        start = 0;
-+        test_list.delete();
-+        for (int position = 0; position <= list.len(); position++)
-+            if (position == list.len() || list[position] == ",") begin
-+                test_list.push_back(list.substr(start, position - 1));
-+                start = position + 1;
-+            end
-+    endfunction
-+
+-    // Case of a test
 +    // Case files of a test. The frozen cases run with the revised part's
 +    // beats loaded over them. The ECO's own cases keep their base stream in
 +    // the ECO folder, and the original test feeds one of them unchanged.
-+    task automatic select_case(input string test);
+     task automatic select_case(input string test);
 +        string base_dir;
 +        base_dir = case_dir;
 +        write_mode = WRITES_UNCHECKED;
-+        case (test)
+         case (test)
              "workload", "backpressure", "registers", "malformed", "settings",
-             "narrow", "cut", "short", "edges":
--                case_name = test_name;
-+                case_name = test;
-             "reset_core", "reset_ctl", "reset_both":
+             "narrow", "cut", "short", "edges", "commit_wait":
+                 case_name = test;
+             "reset_core", "reset_ctl", "reset_both", "reset_ack":
                  case_name = "reset";
 +            "parity", "reset_frame", "threshold": begin
 +                case_name = test;
@@ -282,13 +233,10 @@
 +                write_mode = WRITES_EXCHANGED;
 +            end
              default: begin
--                $display("BENCH FAIL unknown test '%s'", test_name);
-+                $display("BENCH FAIL unknown test '%s'", test);
+                 $display("BENCH FAIL unknown test '%s'", test);
                  $fatal(1, "unknown test");
              end
          endcase
--        load_case(case_name);
--        expect_burst_reads(expected_h_range);
 +        stim_path = {base_dir, "/", case_name, ".stim.hex"};
 +        overlay_path = {eco_dir, "/", case_name, ".revised.hex"};
 +        exp_path = {eco_dir, "/", case_name, ".exp.hex"};
@@ -296,61 +244,19 @@
 +            overlay_path = "";
 +            exp_path = {eco_dir, "/", case_name, ".original.exp.hex"};
 +        end
-+    endtask
+     endtask
  
--        fork
--            record_monitor();
--            watchdog();
--        join_none
-+    // Both resets between two tests of one run
-+    task automatic restart(input bit exact);
-+        $display("%t both resets before the next test", $realtime);
-+        count_bursts(1'b0);
-+        s_axis_tvalid = 1'b0;
-+        reg_req = 1'b0;
-+        rst_n = 1'b0;
-+        ctl_rst_n = 1'b0;
-+        initial_reset(exact);
-+    endtask
- 
--        initial_reset(test_name == "reset_both");
--        check_id();
--        transfer_length = transfer_cycles;
--        $display("%t a register transfer takes %0d control cycles", $realtime, transfer_length);
-+    // Clear the state of the test before
-+    task automatic start_test();
-+        exp_ptr = 0;
-+        discard_records = 1'b0;
-+        records_checked = 0;
-+        records_discarded = 0;
-+        frames_out = 0;
-+        frame_records = 0;
-+        presented = 1'b0;
-+        measure_figures = 1'b0;
-+        stream_started = 1'b0;
-+        stream_beats = 0;
-+        block_period_max = 0;
-+        latency_max = 0;
-+        nonvoid_records = 0;
-+        previous_valid = 1'b0;
-+        beats_accepted = 0;
-+        input_stall_cycles = 0;
-+        output_stall_cycles = 0;
-+        frames_in = 0;
-+        reg_transfers = 0;
-+        input_gaps = 1'b0;
-+        ready_mode = 0;
-+        ready_hold = 0;
-+        ready_level = 1'b0;
-+        heavy_phases = 0;
-+        spell_done = 1'b0;
+     // Both resets between two tests of one run
+@@ -1345,8 +1420,22 @@
+         ready_held = 1'b0;
+         capture_records = 1'b0;
+         timed_offset = -1;
 +        event_at_beat = 1'b0;
-+        clear_bursts();
-+        bursts_checked = 0;
+         clear_bursts();
+         bursts_checked = 0;
 +        check_writes(write_mode);
 +    endtask
- 
--        case (test_name)
++
 +    // Marked lenses must have reached the line SRAMs on both line parities
 +    task automatic finish_writes();
 +        if (write_mode == WRITES_UNCHECKED)
@@ -361,15 +267,10 @@
 +        if (lenses_written[0] == 0 || lenses_written[1] == 0)
 +            fail("no marked lens written on an even or on an odd frame line");
 +        check_writes(WRITES_UNCHECKED);
-+    endtask
-+
-+    // Run one test on its loaded case
-+    task automatic run_test(input string test);
-+        case (test)
-             "workload": begin
-                 measure_figures = 1'b1;
-                 for (int segment = 0; segment < segment_count; segment++)
-@@ -1262,19 +1430,27 @@
+     endtask
+ 
+     // Run one test on its loaded case
+@@ -1433,12 +1522,27 @@
                  finish_run();
              end
  
@@ -393,15 +294,7 @@
                  finish_run();
              end
          endcase
--
--        if (errors > 0) begin
--            $display("BENCH FAIL %0d errors", errors);
--            $fatal(1, "bench failed");
--        end
--        $display("BENCH PASS");
--        $finish(0);
--    end
 +        finish_writes();
-+    endtask
+     endtask
  
- endmodule
+     // Time in ps, and the interval after which both clocks repeat their

@@ -56,10 +56,8 @@ The testbench is the frozen one (tb/README.rst) with these additions.
   compares the records with ``tests/cases/eco/NAME.exp.hex``, which are the
   original part's. Each loaded word must be the base beat with its bottom
   pair exchanged, or the run stops.
-- ``+test`` takes a list of tests separated by commas. They run in turn in
-  one simulation, each on its own case, and both resets (at three and two
-  times their minimum lengths) come between two tests. The list keeps the
-  bench at the twelve runs that sign-off allows.
+- Runs take lists of tests in ``+test``, as the frozen bench allows, to
+  keep the bench at the twelve runs that sign-off allows.
 - ``+eco_dir=DIR`` names the folder of the ECO cases (default
   ``tests/cases/eco``).
 - The line SRAM model hands every written word to a check in the bench
@@ -102,7 +100,7 @@ Runs
    * - ``+test=registers``
      - registers
      - As frozen, on the revised part
-   * - ``+test=reset_core +seed=2``
+   * - ``+test=reset_core,reset_ack +seed=2``
      - reset
      - As frozen, on the revised part
    * - ``+test=reset_ctl +seed=3``
@@ -114,8 +112,8 @@ Runs
    * - ``+test=malformed``
      - malformed
      - As frozen, on the revised part
-   * - ``+test=settings``
-     - settings
+   * - ``+test=settings,commit_wait``
+     - settings, commit_wait
      - As frozen, on the revised part
    * - ``+test=narrow,edges,threshold``
      - narrow, edges, threshold
@@ -146,6 +144,12 @@ Results
 All twelve runs pass in the simulator (``make eco-sim-all``) and in Verilator
 under ``signoff run signoff/pdaf_eco.toml --only lock,design,bench``. The
 workload run gives the same figures as the frozen bench.
+
+The tests ``commit_wait`` and ``reset_ack`` were added to the runs of
+``settings`` and ``reset_core`` after these results. They fail on the ECO's
+RTL as on the frozen RTL until the input takes the committed settings at a
+frame's first beat, also when that frame waits, and until a core reset after
+a write's acknowledge no longer makes the write land again.
 
 .. list-table::
    :header-rows: 1

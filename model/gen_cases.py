@@ -149,6 +149,15 @@ class Stream:
     def idle(self, cycles):
         self.commands.append((model.OP_IDLE, cycles))
 
+    def hold_output(self, held=True):
+        self.commands.append((model.OP_OUTPUT, int(not held)))
+
+    def stalled(self):
+        self.commands.append((model.OP_STALLED,))
+
+    def post(self, address, data):
+        self.commands.append((model.OP_POST, address, data))
+
     def segment(self):
         self.commands.append((model.OP_DRAIN,))
         self.commands.append((model.OP_MARKER,))
@@ -629,6 +638,121 @@ def case_reset(h_range):
     return case
 
 
+def case_commit_wait(h_range):
+    # Frame C starts while frames A and B fill the frame queue, so its first
+    # beat waits with s_axis_tready at 0 behind A's held records. A commit
+    # while it waits, or in the cycles around its first beat, must leave it
+    # with the settings from before.
+    case = Case()
+    stream = case.stream
+    random = np.random.RandomState(1011)
+    x0 = ceil4(h_range)
+    first = geometry(x0 + 16 * 6 + h_range, 16, x0, 4, 6, 1, k=3, p=2, mu=0)
+    edge = dataclasses.replace(first, k=200, p=11, mu=60000)
+    window = dataclasses.replace(first, h=17, x0=x0 + 4, y0=5, bx=5)
+
+    def rows(settings):
+        image, _, _ = textured_frame(random, settings, h_range)
+        return lens_words(image)
+
+    def stage(settings):
+        for address in (model.EDGE, model.MU):
+            stream.write(address, model.register_value(settings, address))
+
+    def fill_queue(a, b):
+        # Three of A's records fill the output, so A stays in the engine. B
+        # leaves one row of the line buffer free, so C's first beat is taken.
+        stream.hold_output()
+        stream.frame(a)
+        stream.frame(b[:2])
+        stream.line(b[2][:4], last=False)
+
+    def first_beat(c):
+        stream.line(c[0][:1], first=True, last=False)
+
+    def rest(c):
+        stream.line(c[0][1:])
+        stream.frame(c[1:], first=False)
+
+    # Commit K, P and MU while C waits, then another window
+    waiting = []
+    for settings in (edge, window):
+        stream.commit(first)
+        a, b, c, d = rows(first), rows(first), rows(first), rows(settings)
+        fill_queue(a, b)
+        first_beat(c)
+        stream.idle(4000)
+        stream.stalled()
+        if settings is edge:
+            stage(edge)
+            stream.write(model.CTRL, 3)
+        else:
+            stream.commit(window)
+        stream.hold_output(False)
+        rest(c)
+        stream.frame(d)
+        stream.segment()
+        waiting.append(c)
+
+    # Pairs for the timed commits, after and before the first beat, of a
+    # frame that starts at once and of one that waits
+    start_rows = rows(first)
+    a, b, c = rows(first), rows(first), rows(first)
+    for wait in (False, True):
+        for late in (True, False):
+            stream.commit(first)
+            stage(edge)
+            if wait:
+                fill_queue(a, b)
+            if not late:
+                stream.post(model.CTRL, 3)
+            first_beat(c if wait else start_rows)
+            if late:
+                stream.post(model.CTRL, 3)
+            if wait:
+                stream.stalled()
+                stream.hold_output(False)
+            rest(c if wait else start_rows)
+            if wait and not late:
+                stream.finish()
+            else:
+                stream.segment()
+
+    held = [(1, 6, False), (0, 6, False)]
+    expect_layout(case, held + [(1, 6, False)] * 2 + held + [(1, 6, False), (1, 5, False)]
+                  + [(1, 6, False)] * 2 + (held + [(1, 6, False)]) * 2)
+    case.expect("six segments", lambda engine: sum(e[0] == "marker" for e in engine.output) == 5)
+
+    def words(engine, frame):
+        return [b["word"] for b in blocks_of(engine, frame).values()]
+
+    def alone(settings, lines):
+        engine = model.Engine(h_range)
+        alone_stream = Stream()
+        alone_stream.commit(settings)
+        alone_stream.frame(lines)
+        alone_stream.write(model.CTRL, 0)
+        alone_stream.finish()
+        engine.execute(alone_stream.commands)
+        return engine
+
+    case.expect("frame C of segment 0 has the records of its first beat's settings",
+                lambda engine: words(engine, 2) == words(alone(first, waiting[0]), 0))
+    case.expect("frame C of segment 0 differs in every block under K, P and MU of the commit",
+                lambda engine: all(x != y for x, y in zip(words(engine, 2), words(alone(edge, waiting[0]), 0))))
+    case.expect("frame C of segment 1 has the records of its first beat's window",
+                lambda engine: words(engine, 6) == words(alone(first, waiting[1]), 0))
+    case.expect("frame C of segment 1 sends no record under the committed window",
+                lambda engine: not records(alone(window, waiting[1])))
+    case.expect("the next frame takes each commit",
+                lambda engine: len(words(engine, 3)) == 6 and len(words(engine, 7)) == 5)
+    case.expect("the timed pairs differ in every block",
+                lambda engine: all(len(words(engine, frame)) == 6 for frame in (8, 9, 12, 15))
+                and all(x != y for x, y in zip(words(engine, 8), words(engine, 9)))
+                and all(x != y for x, y in zip(words(engine, 12), words(engine, 15))))
+    return case
+
+
 # ECO cases
 
 def marked(image):
@@ -776,6 +900,7 @@ CASES = {
     "short": case_short,
     "edges": case_edges,
     "reset": case_reset,
+    "commit_wait": case_commit_wait,
 }
 
 

@@ -51,6 +51,9 @@ OP_READ = 2
 OP_DRAIN = 3
 OP_IDLE = 4
 OP_MARKER = 5
+OP_OUTPUT = 6
+OP_STALLED = 7
+OP_POST = 8
 OP_END = 15
 
 # Expected-record word bits
@@ -565,7 +568,7 @@ class Engine:
             op = command[0]
             if op == OP_BEAT:
                 self.beat(*command[1:])
-            elif op == OP_WRITE:
+            elif op in (OP_WRITE, OP_POST):
                 self.write(command[1], command[2])
             elif op == OP_READ:
                 command = self.check_read(number, *command[1:])
@@ -581,7 +584,7 @@ class Engine:
                 if number != len(commands):
                     raise ModelError(f"command {number}: end of stream before the last command")
                 self.drain_open = False
-            elif op != OP_IDLE:
+            elif op not in (OP_IDLE, OP_OUTPUT, OP_STALLED):
                 raise ModelError(f"command {number}: unknown opcode {op}")
             filled.append(command)
         if not commands or commands[-1][0] != OP_END:
@@ -612,11 +615,11 @@ def encode_command(command):
     if op == OP_BEAT:
         data, last, user = command[1:]
         word = data | last << 32 | user << 33
-    elif op == OP_WRITE:
+    elif op in (OP_WRITE, OP_POST):
         word = command[1] << 64 | command[2]
     elif op == OP_READ:
         word = command[1] << 64 | command[2] << 32 | command[3]
-    elif op == OP_IDLE:
+    elif op in (OP_IDLE, OP_OUTPUT):
         word = command[1]
     else:
         word = 0
@@ -627,12 +630,14 @@ def decode_command(word):
     op = word >> 92
     if op == OP_BEAT:
         return (op, word & 0xFFFFFFFF, (word >> 32) & 1, (word >> 33) & 1)
-    if op == OP_WRITE:
+    if op in (OP_WRITE, OP_POST):
         return (op, (word >> 64) & 0xFF, word & 0xFFFFFFFF)
     if op == OP_READ:
         return (op, (word >> 64) & 0xFF, (word >> 32) & 0xFFFFFFFF, word & 0xFFFFFFFF)
     if op == OP_IDLE:
         return (op, word & 0xFFFFFFFF)
+    if op == OP_OUTPUT:
+        return (op, word & 1)
     return (op,)
 
 
@@ -967,6 +972,24 @@ def stream_checks(test):
     except ModelError as error:
         caught = "expects" in str(error)
     test.must_fail("CTRL read expecting ENABLE = 0 after enabling", not caught)
+
+    # A commit after a frame's first beat acts from the next frame on. MU = 64
+    # turns SHIFT_X of block A from 455 into 256.
+    frame = frame_commands(words[:16], 48)
+    commit = [(OP_WRITE, MU, 64), (OP_POST, CTRL, 3)]
+    late = (setup + [(OP_OUTPUT, 0)] + frame[:1] + commit + [(OP_STALLED,), (OP_OUTPUT, 1)] + frame[1:]
+            + frame + [(OP_DRAIN,), (OP_END,)])
+    engine = Engine(8)
+    engine.execute(late)
+    test.check("SHIFT_X with a commit after the first beat, then in the next frame",
+               [entry[1] & 0xFFFF for entry in engine.output], [455, 256])
+    early = setup + commit + frame + [(OP_DRAIN,), (OP_END,)]
+    engine = Engine(8)
+    engine.execute(early)
+    test.check("SHIFT_X with the commit before the first beat", [entry[1] & 0xFFFF for entry in engine.output], [256])
+    for command in ((OP_OUTPUT, 0), (OP_OUTPUT, 1), (OP_STALLED,), (OP_POST, CTRL, 3)):
+        test.check(f"opcode {command[0]} encoded and decoded", decode_command(int(encode_command(command), 16)),
+                   command)
 
 
 def revised_checks(test):

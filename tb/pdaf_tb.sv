@@ -14,6 +14,9 @@ module pdaf_tb;
     localparam logic [3:0] OP_DRAIN   = 4'd3;
     localparam logic [3:0] OP_IDLE    = 4'd4;
     localparam logic [3:0] OP_SEGMENT = 4'd5;
+    localparam logic [3:0] OP_OUTPUT  = 4'd6;
+    localparam logic [3:0] OP_STALLED = 4'd7;
+    localparam logic [3:0] OP_POST    = 4'd8;
     localparam logic [3:0] OP_END     = 4'd15;
 
     localparam int STIM_DEPTH   = 1 << 18;
@@ -26,10 +29,14 @@ module pdaf_tb;
     localparam logic [7:0]  REG_STATUS  = 8'h01;
     localparam logic [7:0]  REG_FRAME   = 8'h02;
     localparam logic [7:0]  REG_ORIGIN  = 8'h03;
+    localparam logic [7:0]  REG_BLOCKS  = 8'h04;
+    localparam logic [7:0]  REG_MU      = 8'h06;
     localparam logic [7:0]  REG_ID      = 8'h07;
     localparam logic [31:0] FRAME_RESET = 32'h0010_0400;
     localparam logic [31:0] ORIGIN_HELD = 32'h0004_0018;
+    localparam logic [31:0] MU_RESET    = 32'h0000_0008;
     localparam logic [23:0] BLOCK_ID    = 24'h504441;
+    localparam int          STATUS_REFUSED = 0;
     localparam int          STATUS_RUNNING = 8;
     localparam int          STATUS_BUSY = 9;
 
@@ -46,6 +53,16 @@ module pdaf_tb;
     localparam longint WATCHDOG_CYCLES    = 200000;
     localparam longint RUN_LIMIT_CYCLES   = 8000000;
     localparam int     ERROR_LIMIT        = 10;
+
+    // Offsets of timed first beats in clk cycles after the reference edge of
+    // a commit, the longest extra hold of reg_req after reg_ack in ctl_clk
+    // cycles, and the frame that a disabled engine must drop after a reset
+    localparam int TIMED_FIRST   = 4;
+    localparam int TIMED_LAST    = 48;
+    localparam int ACK_HOLD_LAST = 8;
+    localparam int LOOSE_LINES   = 16;
+    localparam int LOOSE_LENSES  = 40;
+    localparam int LOOSE_IDLE    = 500;
 
     // Workload limits from the latency and throughput targets
     localparam int MIN_LENS_PER_KCYCLE = 1000;
@@ -103,6 +120,7 @@ module pdaf_tb;
 
     // Run options
     string test_name;
+    string test_list [$];
     string case_name;
     string case_dir;
     int    seed;
@@ -182,6 +200,17 @@ module pdaf_tb;
     int     burst_faults_seen;
     int     transfer_cycles;
     int     transfer_length;
+
+    // Held output and timed commits
+    bit             ready_held;
+    bit             capture_records;
+    logic [64:0]    captured [$];
+    int             timed_offset;
+    bit             timed_done;
+    longint         timed_origin_ps;
+    localparam int  OUTCOME_NEITHER = 0;
+    localparam int  OUTCOME_OLD     = 1;
+    localparam int  OUTCOME_NEW     = 2;
 
     // Pseudo-random streams, independent of the simulator
     localparam int RNG_INPUT  = 0;
@@ -719,6 +748,14 @@ module pdaf_tb;
             return;
         end
 
+        // Keep the record for a compare against either of two segments
+        if (capture_records) begin
+            captured.push_back({last, data});
+            exp_ptr++;
+            records_checked++;
+            return;
+        end
+
         if (expected[65])
             mismatch = data[63:47] !== expected[63:47] || last !== expected[64];
         else
@@ -785,7 +822,7 @@ module pdaf_tb;
                 note_progress();
             end
             clk_drive();
-            m_axis_tready = next_ready();
+            m_axis_tready = ready_held ? 1'b0 : next_ready();
             if (!m_axis_tready)
                 output_stall_cycles++;
         end
@@ -991,15 +1028,43 @@ module pdaf_tb;
                             ctl_reset_in_transfer(random_range(RNG_EVENTS, 1, transfer_length));
                         join_none
                     end
-                    if (input_gaps && random_range(RNG_INPUT, 0, 3) == 0)
-                        input_idle(random_range(RNG_INPUT, 1, 6));
-                    send_beat(command[33:0]);
+                    if (timed_offset >= 0 && command[33] && stim_mem[ptr][95:92] == OP_POST) begin
+                        timed_start(command[33:0], stim_mem[ptr], timed_offset);
+                        ptr++;
+                    end else begin
+                        if (input_gaps && random_range(RNG_INPUT, 0, 3) == 0)
+                            input_idle(random_range(RNG_INPUT, 1, 6));
+                        send_beat(command[33:0]);
+                    end
                     beat_index++;
                 end
 
                 OP_WRITE: begin
                     s_axis_tvalid = 1'b0;
                     reg_write_data(command[71:64], command[31:0]);
+                    clk_drive();
+                end
+
+                // A posted write that is not timed waits for its transfer
+                OP_POST: begin
+                    s_axis_tvalid = 1'b0;
+                    reg_write_data(command[71:64], command[31:0]);
+                    clk_drive();
+                end
+
+                OP_OUTPUT: begin
+                    wait (!port_busy);
+                    ready_held = !command[0];
+                    clk_drive();
+                end
+
+                OP_STALLED: begin
+                    s_axis_tvalid = 1'b0;
+                    wait (!port_busy);
+                    @(negedge clk);
+                    if (s_axis_tready !== 1'b0)
+                        fail($sformatf("s_axis_tready is %b after the first beat of a frame that started behind two frames in the engine",
+                                       s_axis_tready));
                     clk_drive();
                 end
 
@@ -1146,6 +1211,11 @@ module pdaf_tb;
         port_busy = 1'b0;
         side_busy = 1'b0;
         burst_faults_seen = 0;
+        ready_held = 1'b0;
+        capture_records = 1'b0;
+        timed_offset = -1;
+        timed_done = 1'b0;
+        timed_origin_ps = -1;
 
         // Inputs at time 0
         rst_n = 1'b0;
@@ -1175,32 +1245,113 @@ module pdaf_tb;
         $display("test %s, seed %0d, clk %0d ps, ctl_clk 5000 ps", test_name, seed,
                  clk_low_ps + clk_high_ps);
 
-        // Case
-        case (test_name)
+        // Tests in turn, each on its own case and from both resets
+        split_tests(test_name);
+        foreach (test_list[index]) begin
+            select_case(test_list[index]);
+            load_case(case_name);
+            expect_burst_reads(expected_h_range);
+            if (index == 0) begin
+                fork
+                    record_monitor();
+                    watchdog();
+                join_none
+                initial_reset(test_list[index] == "reset_both");
+            end else begin
+                restart(test_list[index] == "reset_both");
+            end
+            start_test();
+            $display("%t test %s on case %s", $realtime, test_list[index], case_name);
+
+            check_id();
+            transfer_length = transfer_cycles;
+            $display("%t a register transfer takes %0d control cycles", $realtime, transfer_length);
+            run_test(test_list[index]);
+        end
+
+        if (errors > 0) begin
+            $display("BENCH FAIL %0d errors", errors);
+            $fatal(1, "bench failed");
+        end
+        $display("BENCH PASS");
+        $finish(0);
+    end
+
+    // Split a comma-separated list of tests
+    function automatic void split_tests(input string list);
+        int start;
+        start = 0;
+        test_list.delete();
+        for (int position = 0; position <= list.len(); position++)
+            if (position == list.len() || list[position] == ",") begin
+                test_list.push_back(list.substr(start, position - 1));
+                start = position + 1;
+            end
+    endfunction
+
+    // Case of a test
+    task automatic select_case(input string test);
+        case (test)
             "workload", "backpressure", "registers", "malformed", "settings",
-            "narrow", "cut", "short", "edges":
-                case_name = test_name;
-            "reset_core", "reset_ctl", "reset_both":
+            "narrow", "cut", "short", "edges", "commit_wait":
+                case_name = test;
+            "reset_core", "reset_ctl", "reset_both", "reset_ack":
                 case_name = "reset";
             default: begin
-                $display("BENCH FAIL unknown test '%s'", test_name);
+                $display("BENCH FAIL unknown test '%s'", test);
                 $fatal(1, "unknown test");
             end
         endcase
-        load_case(case_name);
-        expect_burst_reads(expected_h_range);
+    endtask
 
-        fork
-            record_monitor();
-            watchdog();
-        join_none
+    // Both resets between two tests of one run
+    task automatic restart(input bit exact);
+        $display("%t both resets before the next test", $realtime);
+        count_bursts(1'b0);
+        s_axis_tvalid = 1'b0;
+        reg_req = 1'b0;
+        rst_n = 1'b0;
+        ctl_rst_n = 1'b0;
+        initial_reset(exact);
+    endtask
 
-        initial_reset(test_name == "reset_both");
-        check_id();
-        transfer_length = transfer_cycles;
-        $display("%t a register transfer takes %0d control cycles", $realtime, transfer_length);
+    // Clear the state of the test before
+    task automatic start_test();
+        exp_ptr = 0;
+        discard_records = 1'b0;
+        records_checked = 0;
+        records_discarded = 0;
+        frames_out = 0;
+        frame_records = 0;
+        presented = 1'b0;
+        measure_figures = 1'b0;
+        stream_started = 1'b0;
+        stream_beats = 0;
+        block_period_max = 0;
+        latency_max = 0;
+        nonvoid_records = 0;
+        previous_valid = 1'b0;
+        beats_accepted = 0;
+        input_stall_cycles = 0;
+        output_stall_cycles = 0;
+        frames_in = 0;
+        reg_transfers = 0;
+        input_gaps = 1'b0;
+        ready_mode = 0;
+        ready_hold = 0;
+        ready_level = 1'b0;
+        heavy_phases = 0;
+        spell_done = 1'b0;
+        ready_held = 1'b0;
+        capture_records = 1'b0;
+        timed_offset = -1;
+        clear_bursts();
+        bursts_checked = 0;
+    endtask
 
-        case (test_name)
+    // Run one test on its loaded case
+    task automatic run_test(input string test);
+        case (test)
             "workload": begin
                 measure_figures = 1'b1;
                 for (int segment = 0; segment < segment_count; segment++)
@@ -1262,19 +1413,292 @@ module pdaf_tb;
                 finish_run();
             end
 
+            "commit_wait": begin
+                if (segment_count != 6)
+                    fail_stop($sformatf("the commit_wait case has %0d segments, expected 6", segment_count));
+                for (int segment = 0; segment < 2; segment++)
+                    run_segment(segment, EVENT_NONE, -1);
+                commit_timing(2, 4);
+                exp_ptr = exp_count;
+                finish_run();
+            end
+
+            "reset_ack": begin
+                int segment;
+                resets_after_ack();
+                segment = shortest_segment();
+                $display("%t segment %0d of the reset case after the last reset", $realtime, segment);
+                run_segment(segment, EVENT_NONE, -1);
+                exp_ptr = exp_count;
+                finish_run();
+            end
+
             default: begin
                 for (int segment = 0; segment < segment_count; segment++)
                     run_segment(segment, EVENT_NONE, -1);
                 finish_run();
             end
         endcase
+    endtask
 
-        if (errors > 0) begin
-            $display("BENCH FAIL %0d errors", errors);
-            $fatal(1, "bench failed");
+    // Time in ps, and the interval after which both clocks repeat their
+    // phase. Take $realtime into a real first: Verilator 5.046 gives whole
+    // ns when it is cast straight to an integer.
+    function automatic longint now_ps();
+        real now_ns;
+        now_ns = $realtime;
+        return longint'(now_ns * 1000.0);
+    endfunction
+
+    function automatic longint clock_repeat_ps();
+        longint a;
+        longint b;
+        longint rest;
+        a = longint'(clk_low_ps) + longint'(clk_high_ps);
+        b = 5000;
+        while (b != 0) begin
+            rest = a % b;
+            a = b;
+            b = rest;
         end
-        $display("BENCH PASS");
-        $finish(0);
-    end
+        return (longint'(clk_low_ps) + longint'(clk_high_ps)) * 5000 / a;
+    endfunction
+
+    // Offer a frame's first beat offset cycles after the reference edge of
+    // a commit's request. Every request starts at the same phase of both
+    // clocks, so its write lands the same number of cycles after that edge.
+    task automatic timed_start(input logic [33:0] beat, input logic [95:0] post, input int offset);
+        longint period;
+        longint target;
+        longint reference;
+
+        s_axis_tvalid = 1'b0;
+        period = clock_repeat_ps();
+        if (timed_origin_ps < 0) begin
+            @(posedge ctl_clk);
+            timed_origin_ps = now_ps();
+        end
+        target = timed_origin_ps + (now_ps() + 2000 - timed_origin_ps + period - 1) / period * period;
+        #((target - 1000 - now_ps()) * 1ps);
+        reference = edge_now();
+
+        fork
+            reg_write_data(post[71:64], post[31:0]);
+            begin
+                clk_drive();
+                while (edge_now() < reference + longint'(offset) - 1)
+                    clk_drive();
+                send_beat(beat);
+                s_axis_tvalid = 1'b0;
+                if (edge_now() != reference + longint'(offset))
+                    fail($sformatf("first beat of the timed frame taken at offset %0d, not at %0d",
+                                   edge_now() - reference, offset));
+            end
+        join
+        timed_done = 1'b1;
+    endtask
+
+    // Captured records against those of a segment
+    function automatic bit captured_match(input int segment);
+        logic [79:0] expected;
+        if (captured.size() != seg_records[segment])
+            return 1'b0;
+        foreach (captured[index]) begin
+            expected = exp_mem[seg_exp_start[segment] + index];
+            if (expected[65]) begin
+                if (captured[index][63:47] !== expected[63:47] || captured[index][64] !== expected[64])
+                    return 1'b0;
+            end else if (captured[index] !== expected[64:0]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // One timed commit on the stimulus of segment late, whose posted commit
+    // follows the first beat. The records must be those of segment late
+    // (settings from before the commit) or of the segment after it (the
+    // committed settings).
+    task automatic timed_probe(input int late, input int offset, output int outcome);
+        string settings;
+        timed_offset = offset;
+        timed_done = 1'b0;
+        capture_records = 1'b1;
+        captured.delete();
+        run_segment(late, EVENT_NONE, -1);
+        capture_records = 1'b0;
+        timed_offset = -1;
+        if (!timed_done)
+            fail_stop($sformatf("segment %0d has no first beat followed by a posted write", late));
+        if (captured_match(late)) begin
+            outcome = OUTCOME_OLD;
+            settings = "the settings from before the commit";
+        end else if (captured_match(late + 1)) begin
+            outcome = OUTCOME_NEW;
+            settings = "the committed settings";
+        end else begin
+            outcome = OUTCOME_NEITHER;
+            settings = "neither settings";
+        end
+        $display("%t first beat at offset %0d: %0d records with %s", $realtime, offset, captured.size(), settings);
+        if (outcome == OUTCOME_NEITHER)
+            fail($sformatf("records of segment %0d with its first beat at offset %0d match neither the settings before nor after the commit",
+                           late, offset));
+    endtask
+
+    // Commits timed against first beats. A frame that starts at once gives
+    // the last offset at which the frame keeps the settings from before the
+    // commit, which is the cycle in which a commit of this phase lands. A
+    // frame whose first beat then waits behind two frames must keep them at
+    // that offset and one cycle before, and take the commit one cycle after.
+    task automatic commit_timing(input int start_late, input int wait_late);
+        int first;
+        int last;
+        int middle;
+        int outcome;
+        int landing;
+
+        $display("%t commits timed against a frame that starts at once", $realtime);
+        first = TIMED_FIRST;
+        last = TIMED_LAST;
+        timed_probe(start_late, first, outcome);
+        if (outcome != OUTCOME_OLD) begin
+            fail($sformatf("a frame whose first beat came long before the commit landed took its settings (offset %0d)",
+                           first));
+            return;
+        end
+        timed_probe(start_late, last, outcome);
+        if (outcome != OUTCOME_NEW) begin
+            fail($sformatf("a frame whose first beat came long after the commit landed kept the settings from before it (offset %0d)",
+                           last));
+            return;
+        end
+        while (last - first > 1) begin
+            middle = (first + last) / 2;
+            timed_probe(start_late, middle, outcome);
+            if (outcome == OUTCOME_NEITHER)
+                return;
+            if (outcome == OUTCOME_OLD)
+                first = middle;
+            else
+                last = middle;
+        end
+        landing = first;
+        $display("%t a commit of this phase lands in the cycle of a first beat at offset %0d", $realtime, landing);
+
+        $display("%t the same commits against a frame whose first beat waits", $realtime);
+        for (int offset = landing - 1; offset <= landing + 1; offset++) begin
+            timed_probe(wait_late, offset, outcome);
+            if (offset < landing && outcome != OUTCOME_OLD)
+                fail($sformatf("a waiting frame took the settings of a commit that landed one cycle after its first beat (offset %0d)",
+                               offset));
+            else if (offset == landing && outcome != OUTCOME_OLD)
+                fail($sformatf("a waiting frame took the settings of a commit that landed in the cycle of its first beat (offset %0d)",
+                               offset));
+            else if (offset > landing && outcome != OUTCOME_NEW)
+                fail($sformatf("a waiting frame kept the old settings after a commit that landed one cycle before its first beat (offset %0d)",
+                               offset));
+        end
+    endtask
+
+    // Write a register and reset the core once reg_ack has risen. reg_req
+    // is held for hold more ctl_clk cycles, and rst_n falls reset_point
+    // ctl_clk cycles after reg_ack is seen, for the minimum length.
+    task automatic write_then_reset(input logic [7:0] address, input logic [31:0] data,
+                                    input int hold, input int reset_point);
+        int cycles;
+        wait (!port_busy);
+        port_busy = 1'b1;
+
+        ctl_drive();
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = address;
+        reg_wdata = data;
+        cycles = 0;
+        do begin
+            @(negedge ctl_clk);
+            cycles++;
+        end while (reg_ack !== 1'b1 && cycles < REG_TIMEOUT_CYCLES);
+        if (reg_ack !== 1'b1)
+            fail_stop($sformatf("no reg_ack for the write of register %02h", address));
+
+        fork
+            begin
+                repeat (hold + 1) ctl_drive();
+                reg_req = 1'b0;
+            end
+            begin
+                repeat (reset_point) ctl_drive();
+                clk_drive();
+                core_reset_pulse();
+            end
+        join
+
+        cycles = 0;
+        while (reg_ack !== 1'b0 && cycles < REG_TIMEOUT_CYCLES) begin
+            @(negedge ctl_clk);
+            cycles++;
+        end
+        if (reg_ack !== 1'b0)
+            fail($sformatf("reg_ack stuck after the write of register %02h and a core reset", address));
+        reg_transfers++;
+        note_progress();
+        port_busy = 1'b0;
+
+        repeat (RESET_LEAVES_EDGE + 2) clk_drive();
+        count_bursts(1'b1);
+    endtask
+
+    // Send a frame of short lines, which a disabled engine must drop
+    task automatic disabled_frame(input string what);
+        logic [31:0] status;
+        for (int line = 0; line < LOOSE_LINES; line++)
+            for (int lens = 0; lens < LOOSE_LENSES; lens++)
+                send_beat({line == 0 && lens == 0, lens == LOOSE_LENSES - 1, {4{8'(line * LOOSE_LENSES + lens)}}});
+        input_idle(LOOSE_IDLE);
+        reg_read_data(REG_STATUS, status);
+        if (status[STATUS_RUNNING] !== 1'b0 || status[STATUS_BUSY] !== 1'b0)
+            fail($sformatf("%s: STATUS reads %h after a frame, so the engine took it without a new enable",
+                           what, status));
+    endtask
+
+    // Core resets after the acknowledge of a write to MU, CTRL and STATUS.
+    // The reset clears the register, and the write must not be performed
+    // again after the release. A refused commit sets REFUSED after the
+    // reset, which a repeated STATUS write would clear.
+    task automatic resets_after_ack();
+        logic [7:0]  addresses [3];
+        logic [31:0] values [3];
+        string       what;
+
+        addresses = '{REG_MU, REG_CTRL, REG_STATUS};
+        values = '{32'h1234, 32'h1, 32'hf};
+        exp_ptr = exp_count;
+        foreach (addresses[which])
+            for (int hold = 0; hold <= ACK_HOLD_LAST; hold++) begin
+                $display("%t write of %h to register %02h, reg_req held %0d more ctl_clk cycles, rst_n asserted 0 to %0d ctl_clk cycles after reg_ack",
+                         $realtime, values[which], addresses[which], hold, hold + 3);
+                for (int point = 0; point <= hold + 3; point++) begin
+                    what = $sformatf("write of %h to register %02h, reg_req held %0d more ctl_clk cycles, rst_n asserted %0d ctl_clk cycles after reg_ack",
+                                     values[which], addresses[which], hold, point);
+                    write_then_reset(addresses[which], values[which], hold, point);
+                    case (addresses[which])
+                        REG_MU:
+                            reg_check(REG_MU, '1, MU_RESET, what);
+                        REG_CTRL: begin
+                            reg_check(REG_CTRL, '1, 32'h0, what);
+                            disabled_frame(what);
+                        end
+                        default: begin
+                            reg_write_data(REG_BLOCKS, 32'h0);
+                            reg_write_data(REG_CTRL, 32'h2);
+                            reg_check(REG_STATUS, 32'h1 << STATUS_REFUSED, 32'h1 << STATUS_REFUSED,
+                                      {what, ", then a refused commit"});
+                        end
+                    endcase
+                end
+            end
+    endtask
 
 endmodule
