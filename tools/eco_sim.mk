@@ -4,8 +4,8 @@ ECO_SIM_DIR ?= $(BUILD)/eco-bench/sim
 ECO_CASE_DIR := $(CURDIR)/tests/cases
 
 # Runs of the ECO bench, as test list and plusargs joined by a colon
-ECO_SIM_RUNS := workload backpressure:+seed=1 registers reset_core:+seed=2 reset_ctl:+seed=3 \
-	reset_both:+seed=4 malformed settings narrow,edges,threshold cut,short parity,original reset_frame:+seed=5
+ECO_SIM_RUNS := workload backpressure:+seed=1 registers reset_core,reset_ack:+seed=2 reset_ctl:+seed=3 \
+	reset_both:+seed=4 malformed settings,commit_wait narrow,edges,threshold cut,short parity,original reset_frame:+seed=5
 
 .PHONY: eco-sim eco-sim-all eco-sim-run
 

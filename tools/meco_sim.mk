@@ -4,8 +4,8 @@ MECO_SIM_DIR ?= $(BUILD)/meco-bench/sim
 MECO_CASE_DIR := $(CURDIR)/tests/cases
 
 # Runs of the metal-only fix bench, as test list and plusargs joined by a colon
-MECO_SIM_RUNS := workload backpressure:+seed=1 registers reset_core:+seed=2 reset_ctl:+seed=3 \
-	reset_both:+seed=4 malformed settings narrow,edges,descriptors cut,short invalid_sticky,invalid_race,invalid_reset \
+MECO_SIM_RUNS := workload backpressure:+seed=1 registers reset_core,reset_ack:+seed=2 reset_ctl:+seed=3 \
+	reset_both:+seed=4 malformed settings,commit_wait narrow,edges,descriptors cut,short invalid_sticky,invalid_race,invalid_reset \
 	invalid_race:+seed=6
 
 .PHONY: meco-sim meco-sim-all meco-sim-run

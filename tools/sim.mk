@@ -16,6 +16,6 @@ sim:
 
 # Run every bench run in turn
 sim-all:
-	for test in workload backpressure registers reset_core reset_ctl reset_both malformed settings narrow cut short edges; do \
+	for test in workload backpressure registers reset_core reset_ctl reset_both malformed settings narrow cut short edges commit_wait reset_ack; do \
 	    $(MAKE) --no-print-directory sim SIM_TEST=$$test || exit 1; \
 	done
