@@ -30,9 +30,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN*
 
-# Floorplan: the outline follows the netlist, sized in floorplan.tcl
+# Floorplan: the outline followed the netlist until the freeze, sized in
+# floorplan.tcl at this utilization and aspect ratio, and is now held at the
+# frozen core of 337.392 x 211.680 um (die 341.712 x 216.000 um)
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT_RATIO = 1.6
+export FLOORPLAN_CORE_SIZE = 337.392 211.680
 export SRAM_CHANNEL = 16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

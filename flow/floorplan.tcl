@@ -47,12 +47,16 @@ if {$macro_count != 20} {
     error "floorplan: expected 20 line SRAMs, found $macro_count"
 }
 
-# Size the core at the planned utilization and aspect ratio
+# Size the core at the planned utilization and aspect ratio, unless the
+# outline is frozen
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect $::env(FLOORPLAN_ASPECT_RATIO)
 set core_area [expr {($macro_area + $scan_area) / $utilization}]
 set width [expr {sqrt($core_area * $aspect)}]
 set height [expr {$width / $aspect}]
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) width height
+}
 
 # Snap the height so that both macro bands sit on the M4 tracks (0.048 um)
 # and the rows (0.27 um) at once, and the width to the sites.
