@@ -537,7 +537,7 @@ check-frozen-lists-fault:
 			meco_bound) args="meco-nets --map-dir $(FROZEN_MAP_DIR) --toml $(FROZEN_FAULT_DIR)/meco_bound.toml"; \
 				says='nets_rerouted max';; \
 			register) args="eco-except --report $(FROZEN_FAULT_DIR)/register.txt --log $(FROZEN_PATCH_LOG) \
-				--toml $(FROZEN_ECO_TOML)"; says='not a hold buffer';; \
+				--toml $(FROZEN_ECO_TOML)"; says='not a hold or slew repair buffer';; \
 			unknown) args="eco-except --report $(FROZEN_FAULT_DIR)/unknown.txt --log $(FROZEN_PATCH_LOG) \
 				--toml $(FROZEN_ECO_TOML)"; says='unparsed line';; \
 			missing_report) args="eco-except --report $(FROZEN_FAULT_DIR)/empty/2_patch.txt --log $(FROZEN_PATCH_LOG) \
