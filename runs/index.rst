@@ -161,3 +161,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - not run
      - not read
+   * - 017
+     - sign-off, GDS, the three designs: RTL repairs laid out again, with the SRAM clock feed tapped and the outline held; SIGNOFF PASS at every level, own clock and hold-buffer bounds pending
+     - c89291e
+     - +23.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,707
