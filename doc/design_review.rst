@@ -29,7 +29,8 @@ the README, where "passes" means that the named run or check passed there.
      - Every frame takes a copy of all committed settings at its first beat
        and carries it in its frame descriptor to the sequencer, and each
        block carries what the solve and formatter need.
-     - Bench run ``settings``
+     - Bench runs ``settings`` and ``commit_wait`` (a commit while a
+       frame's first beat waits behind a full frame queue)
      - passes
    * - R2
      - The packer is clock-gated while no data arrives. A reset in mid-line
@@ -138,7 +139,8 @@ the README, where "passes" means that the named run or check passed there.
      - serious
      - A commit checks the whole set, and each frame carries its own copy of
        the committed settings from its first beat (as R1).
-     - Bench run ``settings`` (a commit after four lines of a frame)
+     - Bench runs ``settings`` (a commit after four lines of a frame) and
+       ``commit_wait`` (a commit while the first beat waits)
      - passes
    * - S2
      - A 45-degree edge (Jxx = 1,000, Jyy = 1,001, Jxy = 990) fires the ratio

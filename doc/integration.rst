@@ -212,27 +212,27 @@ the M9 straps adds to it and must fit in the rest of the SoC's budget.
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (runs/012)
+   * - Figure (runs/017)
      - SS
      - FF
    * - ``clk`` insertion delay
-     - 383.7 ps
-     - 212.8 ps
+     - 368.9 ps
+     - 208.1 ps
    * - ``ctl_clk`` insertion delay
-     - 92.1 ps
-     - 51.1 ps
+     - 91.0 ps
+     - 50.5 ps
    * - ``clk`` skew between registers
-     - 35.8 ps
-     - 24.0 ps
+     - 27.0 ps
+     - 23.8 ps
    * - ``clk`` port registers (``s_axis``, ``m_axis``), earliest to latest
-     - 372.6 to 383.1 ps
-     - 209.6 to 225.5 ps
+     - 364.2 to 369.9 ps
+     - 213.0 to 216.3 ps
    * - ``ctl_clk`` port registers (``reg``), earliest to latest
-     - 91.4 to 93.0 ps
-     - 50.3 to 52.2 ps
+     - 90.2 to 91.6 ps
+     - 49.6 to 51.3 ps
    * - Line SRAM clock pins ahead of the ``clk`` register mean
-     - 69.0 ps
-     - 33.7 ps
+     - 57.4 ps
+     - 29.1 ps
 
 None of these figures rests on the SRAM's timing view, which is typical
 only. Paths that touch an SRAM are estimates inside the block, but no port
@@ -287,22 +287,23 @@ The constraints set each input and output delay against a
 ``-reference_pin``, the clock pin of the register whose arrival is nearest
 the mean clock arrival of its clock at all three corners. A budget therefore
 counts from the moment the clock edge reaches the block's registers, not from
-the edge at the ``clk`` pin. The port registers arrive within 4.0 ps of that
-mean at SS and 2.1 ps at FF.
+the edge at the ``clk`` pin. The port registers arrive within 4.7 ps of that
+mean at SS and 8.2 ps at FF.
 
 For the top this means that the 613 ps of ``s_axis_*`` belong to the path
 outside the block, from the clock edge at your launching register to the
 block's input pin, or from the block's output pin to your capturing
 register. That holds when your tree delivers the edge to your registers at
 the same time as to the block's registers, which is the case when the
-``clk`` pin is fed earlier by the block's insertion delay (383.7 ps at SS). If
+``clk`` pin is fed earlier by the block's insertion delay (368.9 ps at SS). If
 you balance the ``clk`` pin against the clock pins of your registers
 instead, the block's registers run late by the insertion delay. Inputs then
 gain that time for setup, but the block's hold checks, which assume that no
 input changes before the edge reaches its registers, can fail. Outputs lose
-the time, so at SS the ``m_axis_*`` outputs would keep 424 - 374 = 50 ps
-outside the block. The same applies to ``ctl_clk`` with its 86 ps. Because the timing models count from the clock
-pins, timing the top with them gives the right result in either case.
+the time, so at SS the ``m_axis_*`` outputs would keep 424 - 369 = 55 ps
+outside the block. The same applies to ``ctl_clk`` with its 91.0 ps of
+insertion delay. Because the timing models count from the clock pins,
+timing the top with them gives the right result in either case.
 
 Resets and the register port
 ----------------------------
@@ -355,18 +356,18 @@ through it, so a chain inverts when its length is odd.
    :header-rows: 1
    :widths: 20 20 20 40
 
-   * - Chain (runs/012)
+   * - Chain (runs/017)
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0 to 9
      - ``clk``
-     - 856
-     - true
-   * - 1 to 14
-     - ``clk``
-     - 855
+     - 871
      - inverted
+   * - 10 to 14
+     - ``clk``
+     - 870
+     - true
    * - 15
      - ``ctl_clk``
      - 114
@@ -396,13 +397,13 @@ files are named ``pdaf_eco``, but the LEF macro, the Liberty cell and the
 netlist module are all still ``pdaf``, so they replace the frozen views
 without a change to your netlist. For the same reason one SoC netlist cannot
 hold both builds side by side. The ECO's clock figures (``make
-check-clocks``, runs/012) equal the frozen design's within 0.1 ps: 383.7 ps
-of insertion delay and 35.8 ps of skew at SS, 212.8 ps and 24.0 ps at FF,
-and the line SRAMs lead by 69.0 ps at SS and 33.7 ps at FF.
+check-clocks``, runs/017) are 369.0 ps of insertion delay and 28.4 ps of
+skew at SS, 208.2 ps and 23.8 ps at FF, and the line SRAMs lead by 57.4 ps
+at SS and 29.1 ps at FF.
 Its timing models were written from its own routed layout.
 
 The ECO adds one scan flop to one of the shortest ``clk`` chains, which then
-has 856 flops and no longer inverts. The ECO's chain order is in
+has 871 flops and inverts. The ECO's chain order is in
 ``build/eco/results/scan_chains.txt``.
 
 Metal-only fix build
@@ -417,14 +418,14 @@ differ. The views in ``views/pdaf_meco/`` and ``build/views/pdaf_meco/``
 again describe a LEF macro, a Liberty cell and a netlist module named
 ``pdaf``, so they replace the frozen views without a change to your netlist.
 
-Two things change at the ports. Bits [41:32] of ``m_axis_tdata`` now pass an
-AND gate between their register and the port buffer, so their clock-to-output
+Two things change at the ports. Bits [41:32] of ``m_axis_tdata`` now pass a
+spare NOR2 gate between their register and the port buffer, so their clock-to-output
 delay is longer than that of the other record bits; the models give it, and
 the port budgets still hold. The new register, ``u_regs.status[4]`` in the
-RTL, is the spare flop ``spare_c099_sdff`` under its own instance name: a
+RTL, is the spare flop ``spare_c097_sdff`` under its own instance name: a
 metal-only fix changes no cell, so the netlist you receive keeps every cell
 name of the frozen netlist (its new nets are named ``meco_*``). Look for
-``spare_c099_sdff`` in the netlists (``build/meco/results/6_final.v``,
+``spare_c097_sdff`` in the netlists (``build/meco/results/6_final.v``,
 ``build/views/pdaf_meco/pdaf_meco.v`` and ``pdaf_meco_pg.v``), in the scan
 chain list and in the layout; the spare map (``build/meco/map/map.csv`` and
 ``map.txt``) pairs it with the RTL register. The LEF and Liberty views model
@@ -433,11 +434,11 @@ the ``clk`` tree on an existing leaf, which leaves the clock figures
 (``make check-clocks``) equal to the frozen design's within 0.1 ps.
 
 The spare joins scan chain 14 in front of the register whose clock leaf it
-shares. That chain then has 856 flops and no longer inverts. The chain
+shares. That chain then has 871 flops and inverts. The chain
 order of the build, with the spare under its own name, is in
 ``build/meco/results/scan_chains.txt``.
 
-The fix rerouted 74 nets on M2 to M5. None of their wires runs beside a
+The fix rerouted 78 nets on M2 to M5. None of their wires runs beside a
 clock wire of the tree's non-default rule closer than that rule's spacing
 (``make check-clock-spacing``), and the changed clock leaf keeps the default
 rule that every leaf net has in ``pdaf``.

@@ -264,7 +264,7 @@ stay as described here.
 On the frozen design and the ECO build, STATUS[4] reads 0 and ignores writes.
 
 In the ``pdaf_meco`` netlist, STATUS[4] is held by the spare flop
-``spare_c099_sdff``, which keeps its instance name because a metal-only fix
+``spare_c097_sdff``, which keeps its instance name because a metal-only fix
 changes no cell. The RTL names the register ``u_regs.status[4]``. The spare
 map of the build (``build/meco/map/map.csv``, row ``u_regs.status[4]$_SDFF_PP0_``)
 gives the pairing, and the build's scan chain list names the spare in

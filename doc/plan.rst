@@ -690,12 +690,17 @@ the write paths into the macros, which have several hundred ps of setup to
 spare. Timing that rests on the macro's typical-only view is an estimate
 and carries a 10% derate.
 
-The tree stage gives each macro a clock buffer of its own and feeds it from
-the tree net nearest in time and place, so a macro's lead is only as good
-as the nets within reach. On release 1.3's layout the macros lead by 69.0
-ps on average at SS (33.7 ps at FF), from 103.3 ps down to 33.2 ps: near
-six macros only leaf nets were in reach, and those six, which lead by
-46 ps or less, carry 954 of the 1,261 hold buffers on macro inputs
+The tree stage gives each macro a clock buffer of its own beside its clock
+pin and feeds it from the tree net nearest in time and place, through a tap
+buffer at that net's nearest pin. The tap carries the feed wire, up to
+about 130 um, so that the tree net sees one buffer input. Without it the
+feed wires delayed the registers below the fed nets by up to 60 ps on the
+repaired RTL's first layout (runs/017). A macro's lead is only as good as
+the nets within reach. On the current layout the macros lead by 57.4 ps on
+average at SS (29.1 ps at FF), from 93.7 ps down to 39.5 ps, and the 1,516
+hold buffers on macro inputs are most of the 2,267 in all (runs/017). On
+release 1.3's layout the lead was 69.0 ps, and the six macros that led by
+46 ps or less carried 954 of the 1,261 hold buffers on macro inputs
 (``make report-sram-hold``, runs/013). A feed of their own for such macros,
 from an earlier net, is the remedy that runs/013 names. A trial of it
 (runs/014, in no release) brought the hold buffers to 1,479 and the lead to
@@ -1063,7 +1068,7 @@ OpenROAD script and the list of nets whose pins change.
 
 The new register takes the spare flop nearest its gates, and its clock from
 the leaf net of the nearest register of the core clock. The spare keeps its
-own instance name (``spare_c099_sdff``): a metal-only change changes no
+own instance name (``spare_c097_sdff``): a metal-only change changes no
 cell, and the instance name belongs to the netlist that goes to the SoC
 team. The spare map gives the register that it implements, in
 ``build/meco/map/map.csv`` (the row whose gate is
@@ -1087,7 +1092,7 @@ the layout. The router would otherwise move neighbours and the clock
 wiring, which a held wire type does not stop.
 
 Held nets lose their non-default rules as special wiring, so the stage
-carries the clock rule into the scratch layout. The 23 clock nets with the
+carries the clock rule into the scratch layout. The 14 clock nets with the
 tree's rule (``CTS_NDR_0``, the layer's width at double spacing) are the
 upper levels of the tree; the leaf nets, the changed one among them, have
 the default rule in ``pdaf`` too. Each wire and each via pad of a ruled net on M2 to M5
@@ -1119,16 +1124,16 @@ widths, so no wire can be narrower than the rule here.
      - Kinds
    * - Record bits [41:32] at the port buffers
      - 13
-     - 10 AND2, 3 BUFx4
+     - 10 NOR2, 3 BUFx4
    * - Sticky bit ``u_regs.status[4]`` and read data ``u_regs.xrdata[4]``
-     - 15
-     - SDFH, 3 AND2, 2 NAND2, 2 AOI21, 4 OAI21, 3 INV
+     - 12
+     - SDFH, 4 AOI21, 2 OAI21, 2 INV, AND2, NAND2, NOR2
    * - Total
-     - 28
-     - 27 gates and 1 flop
+     - 25
+     - 24 gates and 1 flop
 
-The map creates 28 nets and changes the pins of 46 layout nets, the tie nets
-of the clusters used among them, so sign-off's frozen check allows 74
+The map creates 25 nets and changes the pins of 53 layout nets, the tie nets
+of the clusters used among them, so sign-off's frozen check allows 78
 rerouted nets. Its other targets are no cell added, removed or moved, and
 M6 to M9 and V5 to V9 unchanged. Sign-off's clock-tree comparison lists
 the spare flop as the one new sink.

@@ -141,15 +141,10 @@ Runs
 Results
 -------
 
-All twelve runs pass in the simulator (``make eco-sim-all``) and in Verilator
-under ``signoff run signoff/pdaf_eco.toml --only lock,design,bench``. The
-workload run gives the same figures as the frozen bench.
-
-The tests ``commit_wait`` and ``reset_ack`` were added to the runs of
-``settings`` and ``reset_core`` after these results. They fail on the ECO's
-RTL as on the frozen RTL until the input takes the committed settings at a
-frame's first beat, also when that frame waits, and until a core reset after
-a write's acknowledge no longer makes the write land again.
+All twelve runs, ``commit_wait`` and ``reset_ack`` among them, pass in the
+simulator (``make eco-sim-all``) and in Verilator under ``signoff run
+signoff/pdaf_eco.toml`` (runs/017). The workload run gives the same figures
+as the frozen bench.
 
 .. list-table::
    :header-rows: 1
