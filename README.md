@@ -211,7 +211,7 @@ to the placed database, proved equal to the RTL and flushed; the layout
 check and its failure on a layout without one spare cluster; and
 `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 4aa61bb passed in 15.5 minutes; the commits after it change only documents and run records.
+A dry run of `bash .ci/run` on a clean clone of 1908213 (CI=true, empty HOME) passed in 13.0 minutes.
 
 ## Repository
 
