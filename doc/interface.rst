@@ -506,7 +506,8 @@ release either one at any time while both clocks run.
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 cycles of ``clk``
+     - 16 cycles of ``clk`` and 3 cycles of ``ctl_clk``, whichever is
+       longer
      - Clears the engine and the register file to their reset values.
        Records in flight are lost and ``m_axis_tvalid`` falls during the
        reset. ``s_axis_tready`` is 0 from the fourth ``clk`` edge of the

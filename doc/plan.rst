@@ -492,7 +492,9 @@ The core reset reaches the logic at the third edge after ``rst_n`` falls.
 The longest chain that it must clear is the reset distribution stage, the
 clock gates (one cycle) and the pipelines, which all clear in one cycle under
 reset, so 4 cycles would do. The specified minimum of 16 ``clk`` cycles
-(15 ns) leaves margin for the distribution tree that the layout builds. The
+(15 ns) leaves margin for the distribution tree that the layout builds.
+The reset must also last 3 ``ctl_clk`` cycles, so that an acknowledge that
+the core raised before the reset reaches ``reg_ack`` before the release. The
 control reset clears ``xreq`` and ``reg_ack`` in the same way. The port's
 input flops and the ``xack`` synchronizer have no reset. The core side needs
 nothing from the control reset: after it the port waits for the

@@ -128,7 +128,9 @@ Known weaknesses, each in its run record:
   outside the project, with a reset at every core cycle of a write, found
   no miss at 16 and 15 cycles of reset and acknowledges after the release
   for writes that then read their reset value at 14 cycles, below the
-  specified minimum (runs/017).
+  specified minimum (runs/017). The bench runs `ctl_clk` at 5 ns only, where
+  16 `clk` cycles are the longer part of the core reset's minimum, so no run
+  covers the 3 `ctl_clk` cycles that a slower control clock needs.
 - The SRAM clock leads follow from the tree nets within reach of each
   macro, so the hold padding on SRAM inputs moves from layout to layout
   (1,261 on release 1.3.1, 1,516 now; `make report-sram-hold`, runs/013).
