@@ -213,7 +213,7 @@ to the placed database, proved equal to the RTL and flushed; the layout
 check and its failure on a layout without one spare cluster; and
 `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 1908213 (CI=true, empty HOME) passed in 13.0 minutes.
+A dry run of `bash .ci/run` on a clean clone of 08c28a5 (CI=true, empty HOME) passed in 12.8 minutes.
 
 ## Repository
 
