@@ -461,16 +461,42 @@ def case_cut(h_range):
     x0, bx = widest_window(h_range, 1024)
     tall = geometry(1024, 4 + 80 + 4, x0, 4, bx, 10)
     short = dataclasses.replace(tall, h=4 + 16 + 4, by=2)
+    fill_random = np.random.RandomState(1013)
+    fill_x0 = ceil4(h_range)
+    fill = geometry(fill_x0 + 16 * 6 + h_range, 4 + 16 + 4, fill_x0, 4, 6, 2)
+
+    def fill_ring():
+        # With the engine drained, a frame whose output is held fills the
+        # ring: its first block row of six blocks can't end while the output
+        # is held, so no slot is released. The 20 slots take 20 stored rows,
+        # and the first beat of the 21st must wait with s_axis_tready at 0.
+        # A cut that released more or fewer slots than it claimed moves that
+        # point.
+        stream.segment()
+        stream.commit(fill)
+        image, _, _ = textured_frame(fill_random, fill, h_range)
+        rows = lens_words(image)
+        stream.hold_output()
+        stream.frame(rows[:20])
+        stream.line(rows[20][:1], first=False, last=False)
+        stream.idle(200)
+        stream.stalled()
+        stream.hold_output(False)
+        stream.line(rows[20][1:])
+        stream.frame(rows[21:], first=False)
+
     stream.commit(tall)
 
-    # Cut by a frame start after 30 stored rows
+    # Cut by a frame start after 30 stored rows, in block row 2
     image, _, _ = textured_frame(random, tall, h_range)
     stream.frame(lens_words(image)[:30])
     stream.commit(short)
     image, _, _ = textured_frame(random, short, h_range)
     stream.frame(lens_words(image))
+    fill_ring()
+    stream.commit(short)
 
-    # Cut by clearing ENABLE after 20 stored rows
+    # Cut by clearing ENABLE after 20 stored rows, in block row 1
     image, _, _ = textured_frame(random, short, h_range)
     stream.frame(lens_words(image)[:20])
     stream.write(model.CTRL, 0)
@@ -481,9 +507,11 @@ def case_cut(h_range):
     stream.read(model.STATUS)
     image, _, _ = textured_frame(random, short, h_range)
     stream.frame(lens_words(image))
+    fill_ring()
     stream.finish()
 
-    expect_layout(case, [(2, bx, True), (2, bx, False), (1, bx, True), (2, bx, False)])
+    expect_layout(case, [(2, bx, True), (2, bx, False), (2, 6, False),
+                         (1, bx, True), (2, bx, False), (2, 6, False)])
     return case
 
 
