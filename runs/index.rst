@@ -170,3 +170,12 @@ One row per run that decided something. Figures at the slow corner in
      - 0
      - 0
      - 10,707
+   * - 018
+     - bench only: the cut run's stall checks of the ring, on the RTL and on a one-line fault in the cut's release count, which they catch; no RTL or layout changed, so the figures of 017 stand
+     - e4eee00
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
