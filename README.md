@@ -51,6 +51,12 @@ unchanged (runs/017). `make check-clocks` and `make check-hold-buffers` now
 fail on a run that stops before its verdict, which their new fault cases
 show.
 
+After runs/017 the `cut` case gained two stall checks of the ring
+([runs/018](runs/018-cut-release-test.rst)): a one-line fault in the
+sequencer's count of the slots that a cut frame releases had passed every
+run, and it now fails `cut`. No RTL, constraint or layout changed, so the
+layout figures below still come from runs/017.
+
 Open, in `signoff/pending` (runs/017): the own bounds of the clock tree
 that the designed tree aims at, for each of the three designs. `pdaf`
 has 368.9 ps of `clk` insertion delay at SS (at most 300 ps), line SRAM
@@ -131,6 +137,12 @@ Known weaknesses, each in its run record:
   specified minimum (runs/017). The bench runs `ctl_clk` at 5 ns only, where
   16 `clk` cycles are the longer part of the core reset's minimum, so no run
   covers the 3 `ctl_clk` cycles that a slower control clock needs.
+- The frozen testbench has one message for a failed stall check, written
+  for `commit_wait` ("after the first beat of a frame that started behind
+  two frames in the engine"), so a failed stall check of `cut` prints that
+  text too, and the bench's table of runs describes `cut` by its records
+  and register checks only; the model's notes describe its stall checks
+  (runs/018).
 - The SRAM clock leads follow from the tree nets within reach of each
   macro, so the hold padding on SRAM inputs moves from layout to layout
   (1,261 on release 1.3.1, 1,516 now; `make report-sram-hold`, runs/013).
@@ -213,7 +225,9 @@ to the placed database, proved equal to the RTL and flushed; the layout
 check and its failure on a layout without one spare cluster; and
 `signoff run --early`.
 Each layout stage is redone only when the content of its inputs changes.
-A dry run of `bash .ci/run` on a clean clone of 08c28a5 (CI=true, empty HOME) passed in 12.8 minutes.
+A dry run of `bash .ci/run` on a clean clone of 346e606 (CI=true, empty HOME) passed in 10.2 minutes;
+its mutant check caught 28 of 30 mutants (93.3%) at each of the three levels, with the two survivors
+named under known weaknesses.
 
 ## Repository
 
